@@ -60,7 +60,12 @@
       "+test=reset +seed=7",
       "+test=registers +seed=8",
       "+test=bist +seed=9",
-      "+test=epoch +seed=10"
+      "+test=epoch +seed=10",
+      "+test=handshake +seed=11",
+      "+test=backlog +seed=12",
+      "+test=slice_drop +seed=13",
+      "+test=epoch_edge +seed=14",
+      "+test=spaced_reads +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,9 +34,21 @@ module hpt_tb;
   localparam int CONSUMER_READY = 0;
   localparam int CONSUMER_RANDOM = 1;
   localparam int CONSUMER_HELD = 2;
+  localparam int CONSUMER_PATTERN = 3;
+
+  // ready patterns
+  localparam int PATTERN_ONE_EDGE = 0;
+  localparam int PATTERN_DROP_AFTER_TAKE = 1;
+  localparam int PATTERN_TOGGLE = 2;
+  localparam int PATTERN_STALLS = 3;
 
   // link_ready must rise this many ing_clk cycles after both resets are released
   localparam int READY_RISE_CYCLES = 24;
+
+  // A core reset closes the link and the stream at clock edges, within this
+  // many edges of core_rst_n falling.
+  localparam int LINK_CLOSE_EDGES = 4;
+  localparam int STREAM_CLOSE_EDGES = 3;
 
   // ports
   logic        ing_clk = 1'b0;
@@ -78,7 +90,7 @@ module hpt_tb;
   int unsigned seed = 1;
   real core_ns = 1.111;
   real ing_ns = 1.25;
-  real reset_ns = 10.0;
+  real reset_ns = 20.0;
   real watchdog_us = 100.0;
   int unsigned watchdog_cycles = 50000;
   hpt_random rng = null;
@@ -112,7 +124,11 @@ module hpt_tb;
   logic        link_ready_s = 1'b0;
   logic [63:0] link_data_s = '0;
   logic        resets_s = 1'b0;
+  logic        link_shut_s = 1'b1;
   logic        core_rst_s = 1'b0;
+  logic        stream_shut_s = 1'b1;
+  int unsigned core_low_core_edges = 0;
+  int unsigned core_low_ing_edges = 0;
   logic        tvalid_s = 1'b0;
   logic        tready_s = 1'b0;
   logic        tlast_s = 1'b0;
@@ -129,8 +145,10 @@ module hpt_tb;
       tlast_s = rpt_tlast;
       tdata_s = rpt_tdata;
       core_rst_s = core_rst_n;
-      core_clk = 1'b1;
+      core_low_core_edges = (core_rst_n === 1'b1) ? 0 : core_low_core_edges + 1;
+      stream_shut_s = core_low_core_edges > STREAM_CLOSE_EDGES;
       last_core_rise = $realtime;
+      core_clk = 1'b1;
       #(high);
       core_clk = 1'b0;
       #(low);
@@ -148,8 +166,10 @@ module hpt_tb;
       link_ready_s = link_ready;
       link_data_s = link_data;
       resets_s = ing_rst_n & core_rst_n;
-      ing_clk = 1'b1;
+      core_low_ing_edges = (core_rst_n === 1'b1) ? 0 : core_low_ing_edges + 1;
+      link_shut_s = ing_rst_n !== 1'b1 || core_low_ing_edges > LINK_CLOSE_EDGES;
       last_ing_rise = $realtime;
+      ing_clk = 1'b1;
       #(high);
       ing_clk = 1'b0;
       #(low);
@@ -229,8 +249,11 @@ module hpt_tb;
 
   bit verbose = 1'b0;
 
+  int unsigned link_taken = 0;
+
   always @(posedge ing_clk) begin
     if (link_valid_s === 1'b1 && link_ready_s === 1'b1) begin
+      link_taken++;
       if (verbose)
         $display("%0.3f link %h", $realtime, link_data_s);
       if (link_data_s[63:60] == 4'h3)
@@ -250,7 +273,7 @@ module hpt_tb;
       read_grace--;
     if (armed) begin
       if (resets_s !== 1'b1) begin
-        if (link_ready_s !== 1'b0)
+        if (link_shut_s && link_ready_s !== 1'b0)
           fail("link_ready is not 0 while a reset is asserted");
         ready_recovering = 1'b1;
         ready_wait = 0;
@@ -269,14 +292,22 @@ module hpt_tb;
     end
   end
 
-  // handshakes drop as soon as a reset is asserted
+  // handshakes close a few edges into a core reset, and at once with ing_rst_n
   always @(negedge core_rst_n) begin
     if (armed) begin
+      repeat (LINK_CLOSE_EDGES) @(posedge ing_clk);
       #0.05;
-      if (rpt_tvalid !== 1'b0)
-        fail("rpt_tvalid did not fall at once with core_rst_n");
-      if (link_ready !== 1'b0)
-        fail("link_ready did not fall at once with core_rst_n");
+      if (core_rst_n === 1'b0 && link_ready !== 1'b0)
+        fail($sformatf("link_ready still high %0d ing_clk edges into a core reset", LINK_CLOSE_EDGES));
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if (armed) begin
+      repeat (STREAM_CLOSE_EDGES) @(posedge core_clk);
+      #0.05;
+      if (core_rst_n === 1'b0 && rpt_tvalid !== 1'b0)
+        fail($sformatf("rpt_tvalid still high %0d core_clk edges into a core reset", STREAM_CLOSE_EDGES));
     end
   end
 
@@ -289,16 +320,119 @@ module hpt_tb;
   end
 
   //--------------------------------------------------------------------------
+  // Reset edges
+  //
+  // link_ready, rpt_tvalid and the FIFO's two reset pins may change only in
+  // the time step of a rising edge of their own clock, except that link_ready
+  // falls at once with ing_rst_n. The reset pins never move on a clock edge
+  // (see settle_off_edges), so an asynchronous change always shows. Each
+  // check prints its first few faults and counts the rest.
+
+  localparam int EDGE_LINK_READY = 0;
+  localparam int EDGE_READ_RESET = 1;
+  localparam int EDGE_WRITE_RESET = 2;
+  localparam int EDGE_TVALID = 3;
+  localparam int EDGE_SHOWN = 3;
+
+  int unsigned edge_faults[4] = '{0, 0, 0, 0};
+  real ing_rst_fall_ns = -1.0;
+  real core_rst_move_ns = -1.0;
+  logic link_ready_was = 1'bx;
+  logic tvalid_was = 1'bx;
+  logic read_rst_was = 1'bx;
+  logic write_rst_was = 1'bx;
+
+  always @(negedge ing_rst_n)
+    ing_rst_fall_ns = $realtime;
+
+  always @(core_rst_n)
+    core_rst_move_ns = $realtime;
+
+  function automatic string edge_note(real edge_ns, real period);
+    string note;
+    note = $sformatf("%0.3f ns after a rising edge of its %0.3f ns clock", $realtime - edge_ns, period);
+    if ($realtime == core_rst_move_ns)
+      note = {note, ", as core_rst_n changed"};
+    if ($realtime == ing_rst_fall_ns)
+      note = {note, ", as ing_rst_n fell"};
+    return note;
+  endfunction
+
+  function automatic void edge_fault(int check, string message);
+    edge_faults[check]++;
+    if (edge_faults[check] <= EDGE_SHOWN)
+      fail(message);
+  endfunction
+
+  always @(link_ready) begin
+    if (link_ready_was !== 1'bx && $realtime != last_ing_rise &&
+        !(link_ready === 1'b0 && ing_rst_n === 1'b0 && $realtime == ing_rst_fall_ns))
+      edge_fault(EDGE_LINK_READY, $sformatf("link_ready went to %b %s", link_ready,
+                                            edge_note(last_ing_rise, ing_ns)));
+    link_ready_was = link_ready;
+  end
+
+  always @(rpt_tvalid) begin
+    if (tvalid_was !== 1'bx && $realtime != last_core_rise)
+      edge_fault(EDGE_TVALID, $sformatf("rpt_tvalid went to %b %s", rpt_tvalid, edge_note(last_core_rise, core_ns)));
+    tvalid_was = rpt_tvalid;
+  end
+
+  always @(dut.u_ingress.u_fifo.read_rst_n) begin
+    if (read_rst_was !== 1'bx && $realtime != last_core_rise)
+      edge_fault(EDGE_READ_RESET, $sformatf("FIFO read_rst_n went to %b %s", dut.u_ingress.u_fifo.read_rst_n,
+                                            edge_note(last_core_rise, core_ns)));
+    read_rst_was = dut.u_ingress.u_fifo.read_rst_n;
+  end
+
+  always @(dut.u_ingress.u_fifo.write_rst_n) begin
+    if (write_rst_was !== 1'bx && $realtime != last_ing_rise)
+      edge_fault(EDGE_WRITE_RESET, $sformatf("FIFO write_rst_n went to %b %s", dut.u_ingress.u_fifo.write_rst_n,
+                                             edge_note(last_ing_rise, ing_ns)));
+    write_rst_was = dut.u_ingress.u_fifo.write_rst_n;
+  end
+
+  function automatic void edge_summary();
+    string names[4];
+    names = '{"link_ready", "FIFO read_rst_n", "FIFO write_rst_n", "rpt_tvalid"};
+    foreach (edge_faults[i])
+      if (edge_faults[i] > EDGE_SHOWN)
+        fail($sformatf("%s moved off its clock edge %0d times in all", names[i], edge_faults[i]));
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Report stream consumer and monitor
 
   int consumer_mode = CONSUMER_READY;
   int unsigned ready_percent = 60;
+  int ready_pattern = PATTERN_ONE_EDGE;
+  int unsigned stall_left = 0;
+
+  // ready for the next edge, from what the last edge did
+  function automatic logic pattern_ready();
+    bit taken;
+    taken = tvalid_s === 1'b1 && tready_s === 1'b1;
+    case (ready_pattern)
+      PATTERN_ONE_EDGE: return rpt_tvalid === 1'b1 && !taken;
+      PATTERN_DROP_AFTER_TAKE: return !taken;
+      PATTERN_TOGGLE: return rpt_tready !== 1'b1;
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        stall_left = 10 + stall_rng.below(21);
+        return 1'b1;
+      end
+    endcase
+  endfunction
 
   always @(posedge core_clk) begin
     #(DRIVE_NS);
     case (consumer_mode)
       CONSUMER_READY: rpt_tready = 1'b1;
       CONSUMER_RANDOM: rpt_tready = stall_rng.chance(ready_percent);
+      CONSUMER_PATTERN: rpt_tready = pattern_ready();
       default: rpt_tready = 1'b0;
     endcase
   end
@@ -316,6 +450,12 @@ module hpt_tb;
   int unsigned beats_left = 0;
   page_entry_t half_entry;
   int unsigned headers_seen = 0;
+
+  // every beat taken, with tlast on top
+  bit log_stream = 1'b0;
+  logic [64:0] stream_log[$];
+  logic [64:0] stream_want[$];
+  int unsigned stalled_edges = 0;
 
   function automatic void check_order(hpt_report r);
     page_entry_t a;
@@ -414,16 +554,20 @@ module hpt_tb;
 
   always @(posedge core_clk) begin
     if (core_rst_s !== 1'b1) begin
-      if (armed && tvalid_s !== 1'b0)
+      if (armed && stream_shut_s && tvalid_s !== 1'b0)
         fail("rpt_tvalid is not 0 during core reset");
       in_report = 1'b0;
       building = null;
     end else if (armed) begin
       if ($isunknown(tvalid_s))
         fail("rpt_tvalid unknown after reset");
+      else if (tvalid_s && tready_s !== 1'b1 && log_stream)
+        stalled_edges++;
       else if (tvalid_s && tready_s === 1'b1) begin
         if (verbose)
           $display("%0.3f stream %h last %b", $realtime, tdata_s, tlast_s);
+        if (log_stream)
+          stream_log.push_back({tlast_s, tdata_s});
         take_beat(tdata_s, tlast_s);
       end
     end
@@ -442,7 +586,7 @@ module hpt_tb;
 
   property link_reset_low;
     @(posedge ing_clk) disable iff (!armed)
-      (resets_s !== 1'b1) |-> (link_ready_s === 1'b0);
+      link_shut_s |-> (link_ready_s === 1'b0);
   endproperty
 
   assert property (stream_held)
@@ -815,6 +959,24 @@ module hpt_tb;
   task automatic wait_resets_released();
     wait (core_rst_n === 1'b1 && ing_rst_n === 1'b1);
   endtask
+
+  // A core reset leaves the link open for a few edges, and whatever it takes
+  // then is lost with the core's state, so the next beat waits for the close.
+  task automatic wait_link_closed();
+    int unsigned waited;
+    waited = 0;
+    while (link_ready_s !== 1'b0 && waited <= LINK_CLOSE_EDGES + 1) begin
+      @(posedge ing_clk);
+      waited++;
+    end
+    #(DRIVE_NS);
+    link_free_ns = $realtime;
+  endtask
+
+  real core_release_ns = 0.0;
+
+  always @(posedge core_rst_n)
+    core_release_ns = $realtime;
 
   //--------------------------------------------------------------------------
   // Workload and capacity: timer epochs under continuous all-miss traffic
@@ -1507,14 +1669,18 @@ module hpt_tb;
 
   real slice_free_ns[SLICES];
 
-  // one record, paced so that the exact order of the model holds
-  task automatic paced_record(int unsigned page);
+  // waits until a record of the page keeps the model's exact order
+  task automatic pace(int unsigned page);
     int unsigned slice;
     slice = slice_index(page, SLICES);
     while (!page_ready(page) || cycles_between(slice_free_ns[slice], $realtime) < 4.4)
       link_idle(1);
     last_sent_ns[page] = $realtime;
     slice_free_ns[slice] = $realtime;
+  endtask
+
+  task automatic paced_record(int unsigned page);
+    pace(page);
     send_record(page, rng.chance(50));
   endtask
 
@@ -1663,6 +1829,8 @@ module hpt_tb;
     link_data = {4'h0, 60'({rng.next(), rng.next()})};
     #(offset_ns);
     pulse_reset(core, kind != RESET_CORE);
+    if (core)
+      wait_link_closed();
     if (read_first) begin
       link_send(read_beat(REG_ID));
       collect_answer(REG_ID, value);
@@ -1720,6 +1888,7 @@ module hpt_tb;
     int matched;
     bit core;
     int lowest;
+    int first_kept;
     hpt_report got;
     int unsigned counted;
 
@@ -1735,7 +1904,7 @@ module hpt_tb;
     reset_at = 0.0;
     fork
       begin
-        #((25 + rng.below(20)) * ing_ns + 0.001 * rng.below(1000));
+        #((25 + rng.below(20)) * ing_ns + 0.001 * rng.below(10000));
         pulse_reset(core, kind != RESET_CORE);
         reset_at = reset_asserted_ns;
       end
@@ -1751,11 +1920,17 @@ module hpt_tb;
     if (record_pages.size() != pages.size())
       fail("record log lost beats");
 
+    // records that the link took while a core reset closed it are lost too
+    first_kept = sent_before;
+    if (core)
+      while (first_kept < record_ns.size() && record_ns[first_kept] < core_release_ns)
+        first_kept++;
+
     if (core) begin
       reset_expectations();
       expect_reg(REG_CTRL, 32'h1, 32'hffff_ffff, "after a reset in traffic");
       expect_reg(REG_EPOCH, 0, 32'hffff_ffff, "after a reset in traffic");
-      lowest = sent_before;
+      lowest = first_kept;
     end else begin
       lowest = sent_before - 24;
       if (lowest < 0)
@@ -1765,7 +1940,7 @@ module hpt_tb;
     counted = 0;
     if (core) begin
       trial = base.copy();
-      for (int i = sent_before; i < pages.size(); i++)
+      for (int i = first_kept; i < pages.size(); i++)
         void'(trial.record(pages[i]));
       choices.push_back(trial);
       end_epoch_choice(choices, matched, $sformatf("%s in traffic", reset_name(kind)));
@@ -1797,6 +1972,8 @@ module hpt_tb;
       frozen = 1'b0;
     end
     $display("%s in traffic: %0d records before it, %0d of them counted", reset_name(kind), sent_before, counted);
+    if (first_kept > sent_before)
+      $display("%s in traffic: %0d records taken while the link closed", reset_name(kind), first_kept - sent_before);
     expect_stat[STAT_RECORDS] += model.records - base.records;
     expect_stat[STAT_EVICT] += model.evictions - base.evictions;
     check_stats($sformatf("%s in traffic", reset_name(kind)));
@@ -1824,6 +2001,7 @@ module hpt_tb;
     core_wait(12);
     consumer_mode = CONSUMER_HELD;
     core_wait(4);
+    #(0.001 * rng.below(10000));
     pulse_reset(core, kind != RESET_CORE);
     wait_resets_released();
     wait_link_ready();
@@ -2428,9 +2606,515 @@ module hpt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Expected answers and beats
+
+  answer_t awaited[$];
+
+  function automatic logic [64:0] answer_word(int unsigned index, int unsigned value);
+    return {1'b1, 4'hc, 12'd0, 8'(index), 8'd0, value};
+  endfunction
+
+  function automatic void add_report_words(hpt_report r, ref logic [64:0] words[$]);
+    words.push_back({r.count_field == 0, 4'ha, 4'd0, 8'(r.count_field), 16'd0, r.epoch});
+    foreach (r.pages[i]) begin
+      words.push_back({1'b0, 4'hb, 26'd0, 2'(r.pages[i].slice), 4'd0, 28'(r.pages[i].page)});
+      words.push_back({i == r.pages.size() - 1, r.pages[i].count, r.pages[i].error});
+    end
+  endfunction
+
+  // a read whose answer is known when it is sent
+  task automatic queue_read(int unsigned index, int unsigned value);
+    answer_t a;
+    link_send(read_beat(index));
+    a.index = index;
+    a.value = value;
+    a.time_ns = 0.0;
+    awaited.push_back(a);
+    if (log_stream)
+      stream_want.push_back(answer_word(index, value));
+  endtask
+
+  task automatic collect_awaited(string what);
+    int unsigned value;
+    answer_t a;
+    while (awaited.size() > 0) begin
+      a = awaited.pop_front();
+      collect_answer(a.index, value, 4000);
+      if (value != a.value)
+        fail($sformatf("register %02h answered %08h, expected %08h (%s)", a.index, value, a.value, what));
+    end
+  endtask
+
+  function automatic void compare_stream(string what);
+    int first;
+    first = -1;
+    for (int i = 0; i < stream_want.size() && i < stream_log.size(); i++)
+      if (first < 0 && stream_log[i] !== stream_want[i])
+        first = i;
+    if (first < 0 && stream_log.size() != stream_want.size())
+      first = (stream_log.size() < stream_want.size()) ? stream_log.size() : stream_want.size();
+    if (first < 0) begin
+      $display("%s: %0d beats in order, %0d stalled edges", what, stream_log.size(), stalled_edges);
+      return;
+    end
+    fail($sformatf("%s: %0d beats taken, %0d expected, first difference at beat %0d", what, stream_log.size(),
+                   stream_want.size(), first));
+    for (int i = (first > 2 ? first - 2 : 0); i < first + 3; i++) begin
+      if (i < stream_log.size())
+        $display("    got      %0d: last %b %h", i, stream_log[i][64], stream_log[i][63:0]);
+      if (i < stream_want.size())
+        $display("    expected %0d: last %b %h", i, stream_want[i][64], stream_want[i][63:0]);
+    end
+  endfunction
+
+  function automatic void start_stream_log();
+    stream_log.delete();
+    stream_want.delete();
+    stalled_edges = 0;
+    log_stream = 1'b1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Handshake: reports and answers under fixed ready patterns
+
+  task automatic test_handshake();
+    int unsigned pages[$];
+    hpt_report want;
+    hpt_report got;
+    int unsigned first_header;
+    int unsigned waited;
+    string what;
+    string names[4];
+
+    names = '{"one edge per beat", "ready falls after each beat", "ready toggling", "long stalls"};
+    reg_write(REG_EPOCH_LEN, 32'h00c0_ffee);
+    for (int pattern = PATTERN_ONE_EDGE; pattern <= PATTERN_STALLS; pattern++) begin
+      what = names[pattern];
+      consumer_mode = CONSUMER_PATTERN;
+      ready_pattern = pattern;
+      stall_left = 0;
+
+      // 80 pages, some of them again, paced so that counts differ
+      pages.delete();
+      for (int i = 0; i < 80; i++) begin
+        pages.push_back(fresh_page(i % SLICES));
+        send_record(pages[i], rng.chance(50));
+      end
+      quiesce(60);
+      for (int i = 0; i < 40; i++)
+        paced_record(pages[rng.below(20)]);
+      quiesce(60);
+      start_stream_log();
+
+      // answers alone
+      queue_read(REG_ID, ID_VALUE);
+      queue_read(REG_CTRL, CTRL_TRACK);
+      queue_read(REG_EPOCH_LEN, epoch_len);
+      queue_read(REG_STAT_RECORDS, expect_stat[STAT_RECORDS]);
+      collect_awaited(what);
+
+      // a full report, and reads sent once its header is out
+      want = model.report();
+      add_report_words(want, stream_want);
+      first_header = headers_seen;
+      link_send(epoch_beat());
+      frozen = 1'b1;
+      waited = 0;
+      while (headers_seen == first_header && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      queue_read(REG_EPOCH, model.epoch);
+      queue_read(REG_STAT_RECORDS, expect_stat[STAT_RECORDS]);
+      queue_read(REG_ID, ID_VALUE);
+      queue_read(REG_EPOCH_LEN, epoch_len);
+      wait_report(got);
+      compare_report(got, 1'b0, what);
+      model.close_epoch();
+      frozen = 1'b0;
+      collect_awaited(what);
+
+      // answers after the report, then an empty report
+      queue_read(REG_EPOCH, model.epoch);
+      queue_read(REG_ID, ID_VALUE);
+      collect_awaited(what);
+      add_report_words(model.report(), stream_want);
+      end_epoch(1'b0, $sformatf("%s, empty report", what));
+      core_wait(20);
+      log_stream = 1'b0;
+      compare_stream(what);
+    end
+    consumer_mode = CONSUMER_RANDOM;
+    reg_write(REG_EPOCH_LEN, 0);
+    check_stats("after the ready patterns");
+    expect_reg(REG_EPOCH, model.epoch);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Backlog: answers stopped behind the consumer, the FIFO full behind them
+
+  bit sender_busy = 1'b0;
+
+  task automatic backlog_sender(int unsigned first, int unsigned second);
+    sender_busy = 1'b1;
+    for (int i = 0; i < int'(first); i++)
+      send_record(fresh_page(i % SLICES), rng.chance(50));
+    queue_read(REG_ID, ID_VALUE);
+    queue_read(REG_EPOCH_LEN, epoch_len);
+    for (int i = 0; i < int'(second); i++)
+      send_record(fresh_page(i % SLICES), rng.chance(50));
+    sender_busy = 1'b0;
+  endtask
+
+  task automatic test_backlog();
+    int unsigned reads;
+    int unsigned taken_before;
+    int unsigned run;
+    int unsigned longest;
+    int unsigned waited;
+    string what;
+
+    consumer_mode = CONSUMER_RANDOM;
+    reg_write(REG_EPOCH_LEN, 32'h0000_5a5a);
+    for (int i = 0; i < 16; i++)
+      send_record(fresh_page(i % SLICES), rng.chance(50));
+    quiesce(60);
+
+    for (int round = 0; round < 3; round++) begin
+      reads = 5 + 3 * round;
+      what = $sformatf("%0d reads ahead of the records, consumer stopped", reads);
+      consumer_mode = CONSUMER_HELD;
+      core_wait(4);
+      start_stream_log();
+      taken_before = link_taken;
+
+      // the reads go ahead of every record, so STAT_RECORDS is known
+      for (int i = 0; i < int'(reads); i++)
+        case (i % 5)
+          0: queue_read(REG_STAT_RECORDS, expect_stat[STAT_RECORDS]);
+          1: queue_read(REG_ID, ID_VALUE);
+          2: queue_read(REG_CTRL, CTRL_TRACK);
+          3: queue_read(REG_EPOCH_LEN, epoch_len);
+          default: queue_read(REG_EPOCH, model.epoch);
+        endcase
+      fork
+        backlog_sender(40, 24);
+      join_none
+
+      // hold until link_ready has been low for 40 cycles in a row
+      run = 0;
+      longest = 0;
+      waited = 0;
+      while (longest < 40 && waited < 600) begin
+        @(posedge ing_clk);
+        waited++;
+        run = (link_ready_s === 1'b0) ? run + 1 : 0;
+        if (run > longest)
+          longest = run;
+      end
+      $display("%s: %0d beats taken, link_ready low for %0d cycles", what, link_taken - taken_before, longest);
+      if (longest < 40)
+        fail($sformatf("%s: the link was not held", what));
+      if (answers.size() != 0 || reports.size() != 0)
+        fail($sformatf("%s: the stream moved", what));
+
+      consumer_mode = (round == 1) ? CONSUMER_PATTERN : CONSUMER_RANDOM;
+      ready_pattern = PATTERN_TOGGLE;
+      wait (!sender_busy);
+      quiesce(80);
+      collect_awaited(what);
+      log_stream = 1'b0;
+      compare_stream(what);
+      check_stats(what);
+      end_epoch(1'b0, what);
+    end
+
+    reg_write(REG_EPOCH_LEN, 0);
+    check_stats("after the backlog");
+    expect_reg(REG_EPOCH, model.epoch);
+  endtask
+
+  // Four answers can wait behind a report also when their reads come apart,
+  // so the link stays open under the writes that follow them.
+  task automatic test_spaced_reads();
+    hpt_report want;
+    hpt_report got;
+    string what;
+
+    consumer_mode = CONSUMER_RANDOM;
+    reg_write(REG_EPOCH_LEN, 32'h0000_a5a5);
+    for (int gap = 1; gap <= 9; gap += 4) begin
+      what = $sformatf("four reads %0d cycles apart behind a report", gap);
+      for (int i = 0; i < 24; i++)
+        send_record(fresh_page(i % SLICES), rng.chance(50));
+      quiesce(40);
+      consumer_mode = CONSUMER_HELD;
+      want = model.report();
+      link_send(epoch_beat());
+      frozen = 1'b1;
+      wait_rpt_valid();
+      core_wait(8);
+      for (int i = 0; i < 4; i++) begin
+        queue_read(i % 2 == 0 ? REG_ID : REG_EPOCH_LEN, i % 2 == 0 ? ID_VALUE : epoch_len);
+        link_idle(gap);
+      end
+      for (int i = 0; i < 40; i++)
+        reg_write(REG_EPOCH_LEN, epoch_len);
+      core_wait(40);
+      if (answers.size() != 0 || reports.size() != 0)
+        fail($sformatf("%s: the stream moved", what));
+
+      // nothing has been taken yet, so the log starts with the header
+      start_stream_log();
+      add_report_words(want, stream_want);
+      foreach (awaited[i])
+        stream_want.push_back(answer_word(awaited[i].index, awaited[i].value));
+      consumer_mode = CONSUMER_RANDOM;
+      wait_report(got);
+      compare_report(got, 1'b0, what);
+      model.close_epoch();
+      frozen = 1'b0;
+      collect_awaited(what);
+      log_stream = 1'b0;
+      compare_stream(what);
+    end
+    reg_write(REG_EPOCH_LEN, 0);
+    check_stats("after the spaced reads");
+    expect_reg(REG_EPOCH, model.epoch);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Queue drops in one slice, then every page again at a gentle pace
+
+  task automatic slice_drops(int unsigned slice);
+    int unsigned pages[$];
+    int unsigned burst[$];
+    int unsigned later[$];
+    int unsigned burst_sent[int unsigned];
+    int unsigned again[int unsigned];
+    int unsigned dropped[$];
+    int unsigned stats_before[STAT_COUNT];
+    int unsigned stats_middle[STAT_COUNT];
+    int unsigned stats_after[STAT_COUNT];
+    int unsigned burst_stats[STAT_COUNT];
+    int unsigned paced_stats[STAT_COUNT];
+    int unsigned count;
+    int unsigned burst_counted;
+    int index;
+    hpt_report got;
+    string what;
+
+    what = $sformatf("queue drops in slice %0d", slice);
+    set_taken.delete();
+    for (int i = 0; i < 16; i++) begin
+      pages.push_back(lone_page(slice));
+      burst_sent[pages[i]] = 0;
+      again[pages[i]] = 0;
+    end
+
+    // rounds over the pages, with repeats while a record is in flight
+    for (int round = 0; round < 5; round++)
+      foreach (pages[j]) begin
+        burst.push_back(pages[j]);
+        if (rng.chance(25))
+          burst.push_back(pages[j]);
+        if (j > 2 && rng.chance(20))
+          burst.push_back(pages[j - 1 - rng.below(3)]);
+      end
+    read_stats(stats_before);
+    foreach (burst[i]) begin
+      link_send(record_beat(burst[i], rng.chance(50)));
+      burst_sent[burst[i]]++;
+    end
+    quiesce(300);
+    read_stats(stats_middle);
+    foreach (burst_stats[i])
+      burst_stats[i] = stats_middle[i] - stats_before[i];
+    $display("%s: %0d records at full rate, %0d counted, %0d queue drops, %0d hold drops", what, burst.size(),
+             burst_stats[STAT_RECORDS], burst_stats[STAT_QUEUE], burst_stats[STAT_HOLD]);
+    if (burst_stats[STAT_QUEUE] == 0)
+      fail($sformatf("%s: no queue drops", what));
+    if (burst_stats[STAT_RECORDS] + burst_stats[STAT_QUEUE] + burst_stats[STAT_HOLD] != burst.size() ||
+        burst_stats[STAT_FREEZE] != 0)
+      fail($sformatf("%s: counted and dropped records do not add up to the %0d sent", what, burst.size()));
+    expect_reg(REG_STATUS, reset_value(REG_STATUS), 32'hffff_ffff, $sformatf("idle after %s", what));
+
+    // every page again, twice, paced: each is counted
+    for (int k = 0; k < 2; k++)
+      foreach (pages[j]) begin
+        pace(pages[j]);
+        link_send(record_beat(pages[j], rng.chance(50)));
+        later.push_back(pages[j]);
+        again[pages[j]]++;
+      end
+    quiesce(80);
+    read_stats(stats_after);
+    foreach (paced_stats[i])
+      paced_stats[i] = stats_after[i] - stats_middle[i];
+    if (paced_stats[STAT_RECORDS] != later.size() || paced_stats[STAT_QUEUE] != 0 || paced_stats[STAT_HOLD] != 0)
+      fail($sformatf("%s: %0d paced records gave %0d counted, %0d queue and %0d hold drops", what, later.size(),
+                     paced_stats[STAT_RECORDS], paced_stats[STAT_QUEUE], paced_stats[STAT_HOLD]));
+    expect_reg(REG_STATUS, reset_value(REG_STATUS), 32'hffff_ffff, $sformatf("idle after paced records (%s)", what));
+
+    // The burst's share of each count comes from the report. The paced
+    // records touch every page last, so they alone set the order of ties.
+    link_send(epoch_beat());
+    frozen = 1'b1;
+    wait_report(got);
+    burst_counted = 0;
+    if (got != null) begin
+      foreach (pages[j]) begin
+        index = -1;
+        foreach (got.pages[i])
+          if (got.pages[i].page == pages[j])
+            index = i;
+        count = (index < 0) ? 0 : got.pages[index].count;
+        if (count < again[pages[j]] || count - again[pages[j]] > burst_sent[pages[j]]) begin
+          fail($sformatf("%s: page %07h counted %0d times, sent %0d times at full rate and %0d paced", what,
+                         pages[j], count, burst_sent[pages[j]], again[pages[j]]));
+          continue;
+        end
+        count -= again[pages[j]];
+        burst_counted += count;
+        if (count < burst_sent[pages[j]])
+          dropped.push_back(pages[j]);
+        for (int n = 0; n < int'(count); n++)
+          void'(model.record(pages[j]));
+      end
+      foreach (later[i])
+        void'(model.record(later[i]));
+      if (burst_counted != burst_stats[STAT_RECORDS])
+        fail($sformatf("%s: the report holds %0d burst records, STAT_RECORDS %0d", what, burst_counted,
+                       burst_stats[STAT_RECORDS]));
+      compare_report(got, 1'b0, what);
+    end
+    model.close_epoch();
+    frozen = 1'b0;
+    foreach (expect_stat[i])
+      expect_stat[i] = stats_after[i];
+
+    // the next epoch: the pages that lost records, paced, beside other slices
+    $display("%s: %0d of %0d pages lost records", what, dropped.size(), pages.size());
+    for (int k = 0; k < 3; k++)
+      foreach (dropped[j]) begin
+        paced_record(dropped[j]);
+        paced_record(fresh_page((slice + 1 + j) % SLICES));
+      end
+    quiesce(80);
+    check_stats($sformatf("dropped pages again (%s)", what));
+    end_epoch(1'b0, $sformatf("dropped pages again (%s)", what));
+  endtask
+
+  task automatic test_slice_drop();
+    int unsigned first;
+    consumer_mode = CONSUMER_RANDOM;
+    first = rng.below(SLICES);
+    slice_drops(first);
+    slice_drops((first + 2) % SLICES);
+    expect_reg(REG_EPOCH, model.epoch);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Records still in progress when an epoch ends
+
+  function automatic void check_page_count(hpt_report got, int unsigned page, int unsigned expected, string what);
+    int unsigned count;
+    count = 0;
+    if (got == null)
+      return;
+    foreach (got.pages[i])
+      if (got.pages[i].page == page)
+        count = got.pages[i].count;
+    if (count != expected)
+      fail($sformatf("%s: page %07h reported with count %0d, expected %0d", what, page, count, expected));
+  endfunction
+
+  task automatic test_epoch_edge();
+    int unsigned page;
+    int unsigned repeats[$];
+    hpt_report got;
+    real last_ns;
+    real idle_gap;
+    real start_at;
+    real late;
+    string what;
+
+    // an epoch-end packet right behind the repeats, records right behind it
+    consumer_mode = CONSUMER_RANDOM;
+    repeats = '{5, 5, 12};
+    foreach (repeats[r]) begin
+      what = $sformatf("%0d records of a page, then an epoch end", repeats[r]);
+      for (int i = 0; i < 20; i++)
+        send_record(fresh_page(i % SLICES), rng.chance(50));
+      quiesce(40);
+      page = fresh_page(rng.below(SLICES));
+      for (int i = 0; i < int'(repeats[r]); i++)
+        send_record(page, rng.chance(50));
+      link_send(epoch_beat());
+      frozen = 1'b1;
+      for (int i = 0; i < 3; i++)
+        send_record(fresh_page(rng.below(SLICES)), rng.chance(50));
+      wait_report(got);
+      check_page_count(got, page, repeats[r], what);
+      compare_report(got, 1'b0, what);
+      model.close_epoch();
+      frozen = 1'b0;
+      check_stats(what);
+    end
+
+    // An idle epoch gives the time from a report's last beat to the next
+    // header. The repeats end 30 cycles before the timer is due, so all are
+    // decoded in time and the last ones still wait in the hold buffer.
+    consumer_mode = CONSUMER_READY;
+    reg_write(REG_EPOCH_LEN, 300);
+    reg_write(REG_CTRL, CTRL_TRACK | CTRL_TIMER);
+    wait_report(got, 1000);
+    compare_report(got, 1'b0, "first timer epoch");
+    model.close_epoch();
+    last_ns = (got == null) ? $realtime : got.last_ns;
+    wait_report(got, 1000);
+    compare_report(got, 1'b0, "idle timer epoch");
+    model.close_epoch();
+    idle_gap = (got == null) ? 300.0 : cycles_between(last_ns, got.header_ns);
+    last_ns = (got == null) ? $realtime : got.last_ns;
+    $display("idle timer epoch: header %0.0f cycles after the last beat", idle_gap);
+    for (int r = 0; r < 2; r++) begin
+      what = $sformatf("%0d records of a page held at the timer's epoch end", 5 + 3 * r);
+      for (int i = 0; i < 12; i++)
+        send_record(fresh_page(i % SLICES), rng.chance(50));
+      page = fresh_page(rng.below(SLICES));
+      start_at = last_ns + (idle_gap - 30.0) * core_ns - (5 + 3 * r) * ing_ns;
+      while ($realtime < start_at)
+        link_idle(1);
+      for (int i = 0; i < 5 + 3 * r; i++)
+        send_record(page, rng.chance(50));
+      wait_report(got, 1000);
+      if (got != null) begin
+        late = cycles_between(last_ns, got.header_ns) - idle_gap;
+        $display("%s: header %0.0f cycles later than in an idle epoch", what, late);
+        if (late < 4.0)
+          fail($sformatf("%s: the epoch end did not wait for held records", what));
+        last_ns = got.last_ns;
+      end
+      check_page_count(got, page, 5 + 3 * r, what);
+      compare_report(got, 1'b0, what);
+      model.close_epoch();
+    end
+    reg_write(REG_CTRL, CTRL_TRACK);
+    core_wait(400);
+    if (reports.size() != 0)
+      fail("timer report after the timer was turned off");
+    reports.delete();
+    reg_write(REG_EPOCH_LEN, 0);
+    check_stats("after the timer's epoch ends");
+    expect_reg(REG_EPOCH, model.epoch);
+  endtask
+
+  //--------------------------------------------------------------------------
 
   task automatic finish_run();
     quiesce(20);
+    edge_summary();
     if (reports.size() != 0)
       fail($sformatf("%0d reports arrived that no test asked for", reports.size()));
     if (answers.size() != 0 || pending_reads.size() != 0)
@@ -2451,11 +3135,11 @@ module hpt_tb;
     verbose = $test$plusargs("verbose");
     if (test_name == "capacity")
       ing_ns = 1.0;
-    reset_ns = 10.0;
-    if (9.0 * core_ns > reset_ns)
-      reset_ns = 9.0 * core_ns;
-    if (8.0 * ing_ns > reset_ns)
-      reset_ns = 8.0 * ing_ns;
+    reset_ns = 20.0;
+    if (18.0 * core_ns > reset_ns)
+      reset_ns = 18.0 * core_ns;
+    if (16.0 * ing_ns > reset_ns)
+      reset_ns = 16.0 * ing_ns;
     case (test_name)
       "reset": watchdog_cycles = 80000;
       "random": watchdog_cycles = $test$plusargs("long") ? 80000 : 50000;
@@ -2489,6 +3173,11 @@ module hpt_tb;
       "registers": test_registers();
       "bist": test_bist();
       "epoch": test_epoch();
+      "handshake": test_handshake();
+      "backlog": test_backlog();
+      "spaced_reads": test_spaced_reads();
+      "slice_drop": test_slice_drop();
+      "epoch_edge": test_epoch_edge();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -4,6 +4,7 @@
     "rtl/hpt_pkg.sv",
     "rtl/hpt_sync.sv",
     "rtl/hpt_reset_sync.sv",
+    "rtl/hpt_reset_ctrl.sv",
     "rtl/hpt_clock_gate.sv",
     "rtl/hpt_sram_128x64.sv",
     "rtl/hpt_async_fifo.sv",

@@ -43,15 +43,15 @@ set_output_delay {*}$report_clock -min 0 $report_outputs
 # resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ing_clk 0 [get_ports ing_rst_n]
-# The reset pins are asynchronous. They clear the synchronizers' flops and
-# force link_ready and rpt_tvalid low at once, and are released through the
-# synchronizers, so only a bound on their spread is kept.
+# The reset pins are asynchronous. ing_rst_n clears the link domain's reset
+# synchronizer and forces link_ready low at once, and both pins are also
+# sampled by two-flop synchronizers, so only a bound on their spread is kept.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ing_rst_n}] 1000
 set_false_path -hold -from [get_ports {core_rst_n ing_rst_n}]
 
 # clock-domain crossings
 # The only paths between the clocks are the FIFO's Gray pointers and read word
-# and the reset-done flag, each into a synchronizer or behind one. The bound of
+# and the reset sequence's two flags, each into a synchronizer or behind one. The bound of
 # one core period keeps a pointer's bits within one cycle of each other.
 set_max_delay -ignore_clock_latency -from [get_clocks ing_clk] -to [get_clocks core_clk] 1111
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ing_clk] 1111

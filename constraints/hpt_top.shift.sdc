@@ -40,7 +40,7 @@ set_output_delay {*}$shift_clock -max 5000 $held_outputs
 set_output_delay {*}$shift_clock -min 0 $held_outputs
 # The tester holds the link, the stream and both resets still while it
 # shifts, and ignores link_ready and the stream outputs, so none of their
-# paths is timed in this mode. The resets reach the flops' synchronous resets
-# directly here, through the synchronizers' bypass.
+# paths is timed in this mode. ing_rst_n reaches the link side's synchronous
+# resets directly here, through its synchronizer's bypass.
 set_false_path -from $held_inputs
 set_false_path -to $held_outputs

@@ -211,10 +211,12 @@ wrap at 2^32. A clear and an increment in the same cycle leave the counter
 at 0.
 
 A register read is answered on the report stream, with the value that the
-register had when the read was decoded. Up to four answers can wait, for
-example behind a report. A fifth outstanding read holds the link
-(``link_ready`` falls once the FIFO behind it fills) until an answer has
-been sent. At the stated clocks this is the only case in which the block
+register had when the read was decoded. Up to four answers wait in the
+answer queue, for example behind a report, however the reads are spaced.
+Outside a report two more can sit in the stream's output stage while the
+consumer stalls. A read that finds the queue full waits at the head of the
+FIFO and holds the packets behind it (``link_ready`` falls once the FIFO
+fills) until an answer has been sent. At the stated clocks this is the only case in which the block
 holds the link. A link clock faster than the core clock fills the FIFO, and
 ``link_ready`` then falls whenever 15 entries are used.
 
@@ -236,32 +238,38 @@ set when any bit of ``BIST_FAIL`` is set.
 Resets
 ------
 
-Each domain has its own active-low reset. A reset is asserted
-asynchronously and released in step with its clock. Both clocks must run
-while a reset is low, and each reset must stay low for at least 10 ns
-(8 ``ing_clk`` and 9 ``core_clk`` cycles).
+Each domain has its own active-low reset. Both clocks must run while a
+reset is low, and each reset must stay low for at least 20 ns (16
+``ing_clk`` and 18 ``core_clk`` cycles). At power-up both resets must be
+asserted. They may be asserted and released in any order, and either may
+be asserted alone.
 
 =============== ==========================================================================
 Reset           Effect
 =============== ==========================================================================
-``core_rst_n``  Clears the whole core domain: registers to their reset values, statistics
-                and the epoch number to 0, every slice empty. A report in progress is cut
-                off, and ``rpt_tvalid`` is forced low at once. It also resets the link side
-                of the FIFO, so ``link_ready`` falls at once and beats waiting in the FIFO
-                are lost without a count.
-``ing_rst_n``   Resets the link side and empties the FIFO on both sides. ``link_ready``
-                falls at once. Beats still in the FIFO may be lost without a count, and
-                those already popped are applied.
-                The rest of the core domain keeps its state: counts, statistics, registers
-                and a report in progress go on.
+``ing_rst_n``   ``link_ready`` falls at once. The link side stops, the core stops popping
+                the FIFO within three ``core_clk`` edges, and the FIFO is emptied on both
+                sides. Beats still in the FIFO are lost without a count, and those already
+                popped are applied. The rest of the core domain keeps its state: counts,
+                statistics, registers and a report in progress go on.
+``core_rst_n``  First closes the link: ``link_ready`` falls at the third or fourth rising
+                edge of ``ing_clk`` after ``core_rst_n`` falls, and ``rpt_tvalid`` at the
+                second or third rising edge of ``core_clk``, after which ``rpt_tready`` is
+                ignored. The core domain then enters its reset, within 10 ns of
+                ``core_rst_n`` falling, and clears the whole domain: registers to their
+                reset values, statistics and the epoch number to 0, every slice empty. A
+                report in progress is cut off. The FIFO is emptied on both sides, and beats
+                waiting in it are lost without a count.
 =============== ==========================================================================
 
 No port takes a transfer while the logic behind it is in reset.
-``link_ready`` is 0 while either reset is low, and rises only after both
-domains have left reset (a few cycles of each clock later). ``rpt_tvalid``
-is 0 while ``core_rst_n`` is low, and ``rpt_tready`` is ignored then. A beat
-offered on the link in the first cycle in which ``link_ready`` is 1 is
-taken normally.
+``link_ready`` changes only at a rising edge of ``ing_clk``, except that it
+falls at once when ``ing_rst_n`` falls. It is 0 while either reset is low,
+and rises only after both domains have left reset and the FIFO is empty on
+both sides (a few cycles of each clock later). ``rpt_tvalid`` changes only
+at a rising edge of ``core_clk``. It is 0 from the edge given above until
+the core domain has left reset. A beat offered on the link in the first
+cycle in which ``link_ready`` is 1 is taken normally.
 
 Ordering
 --------
@@ -274,7 +282,14 @@ Case                                             Outcome
 ================================================ ===========================================================
 two records of one page                          both counted, in arrival order (the second is held)
 a record during a report or while one closes     dropped, ``STAT_DROP_FREEZE`` + 1
+records of a page ahead of an epoch end, still   counted in the ending epoch, which closes only
+held or in flight                                once they have all retired
+a record whose slice has eight updates in flight dropped before it is issued, ``STAT_DROP_QUEUE``
+                                                 + 1, and later records of its page are not held
+                                                 for it
 a register read during a report                  answered after the report's last beat
+a register read between an epoch end and the     order free: answered before the header if the
+report's header                                  stream has room first, else after the report
 a register write during a report                 takes effect at once; the report is not changed
 an epoch end during an epoch end or a report     ignored, one report is sent
 an epoch end during the BIST                     ignored
@@ -288,8 +303,9 @@ Scan
 ----
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the tester drives one
-100 MHz clock into both clock pins, the reset synchronizers pass the reset
-pins straight through, every clock gate is open, and the macros are
-disabled. Chain 0 holds every ``ing_clk`` flop, and chains 1 to 7 the
+100 MHz clock into both clock pins, the link domain's reset synchronizer
+passes ``ing_rst_n`` straight through, every clock gate is open, and the
+macros are disabled. The core reset and the FIFO resets come from flops on
+the chains. Chain 0 holds every ``ing_clk`` flop, and chains 1 to 7 the
 ``core_clk`` flops. The chains invert, because the kit's scan flop has
 only an inverted output.

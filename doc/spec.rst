@@ -24,17 +24,18 @@ At the end of an epoch the merge walks the slices from their largest
 counts and sends the report on the stream port, then the slices are
 cleared.
 
-============ ================= ============================================================ ======
-Unit         Module            Contents                                                     Cells
-============ ================= ============================================================ ======
-ingress      ``hpt_ingress``   link capture, FIFO, decode, hold buffer, in-flight tables,   7,000
-                               hash, crossbar
-slice (x4)   ``hpt_slice``     input queue, update engine, three macros, report walk,       9,500
-                               BIST collars                                                 each
-merge        ``hpt_merge``     epoch sequence, four-way compare, stream output              1,500
-registers    ``hpt_regs``      control, epoch timer, answer queue, statistics               2,500
-memory BIST  ``hpt_mbist``     March C- sequencer for all twelve macros                     800
-============ ================= ============================================================ ======
+============ =================== ============================================================ ======
+Unit         Module              Contents                                                     Cells
+============ =================== ============================================================ ======
+ingress      ``hpt_ingress``     link capture, FIFO, decode, hold buffer, in-flight tables,   7,000
+                                 hash, crossbar
+slice (x4)   ``hpt_slice``       input queue, update engine, three macros, report walk,       9,500
+                                 BIST collars                                                 each
+merge        ``hpt_merge``       epoch sequence, four-way compare, stream output              1,500
+registers    ``hpt_regs``        control, epoch timer, answer queue, statistics               2,500
+memory BIST  ``hpt_mbist``       March C- sequencer for all twelve macros                     800
+resets       ``hpt_reset_ctrl``  reset sequence of the two domains and the FIFO's sides         20
+============ =================== ============================================================ ======
 
 The cell figures are the plan's estimates. The measured counts of each
 synthesis are in ``runs/``. Every macro sits behind ``hpt_sram_128x64``,
@@ -137,25 +138,51 @@ Clock         Port                  Period    Setup unc.   Hold unc.   Mode
 
 The functional clocks are asynchronous. The only crossings are the FIFO's
 Gray pointers, its read word (stable for two core cycles before the
-synchronized pointer lets it be read), the core domain's reset-done flag
-and the resets. Each crossing is bounded in the constraints by a maximum
-delay of one destination period.
+synchronized pointer lets it be read), and the reset sequence of
+``hpt_reset_ctrl``. Each crossing is bounded in the constraints by a
+maximum delay of one destination period.
 
-Each domain's reset is asserted asynchronously and released through
-``hpt_reset_sync``. The logic flops use a synchronous reset from that
-synchronizer, because the kit's scan flops have no asynchronous reset. A
-reset of either domain also resets the far side of the FIFO and the link
-capture. Every clock gate opens while its domain is in reset, so that gated
-flops see their reset. The minimum reset length of 10 ns covers two edges
-of the reset synchronizer, two edges of the far synchronizer and two gated
-cycles at the slower clock, with margin (6 x 1.25 ns = 7.5 ns).
+The logic flops use synchronous resets, because the kit's scan flops have
+no asynchronous reset. A reset that reaches such flops through their data
+pins must change only at their clock's edge. Otherwise some bits of a
+pointer clear and others advance at the edge where it arrives, and the far
+domain sees a word that was never written. ``hpt_reset_ctrl`` therefore
+sequences the resets as follows.
+
+* ``ing_rst_n`` is asserted asynchronously through ``hpt_reset_sync`` and
+  forces ``link_ready`` low at once. It resets the link capture and the
+  ready flop, which are single flops, but not the FIFO's write pointer.
+* ``core_rst_n`` is synchronized into ``ing_clk``. The ready flop falls at
+  the next edge, and a flag set at that same edge crosses back into
+  ``core_clk``. Only then does the core's reset assert, synchronously, so
+  no beat is taken while the core is in reset.
+* The FIFO's read side is reset in ``core_clk`` while the core is in reset
+  or while ``ing_rst_n``, synchronized into ``core_clk``, is low. The read
+  side reports itself empty in reset, so pops stop at that edge.
+* That read-side reset crosses into ``ing_clk`` and clears the write
+  pointer there. The pointer is cleared only after the pops have stopped,
+  and stays clear until the read side has left its reset, so the read side
+  restarts on an empty FIFO.
+* ``link_ready`` rises only when the core reset request has ended and the
+  write pointer is out of its clear.
+
+Every clock gate opens while its domain is in reset, so that gated flops
+see their reset. The minimum reset length of 20 ns follows from the slowest
+order of these steps. From ``core_rst_n`` falling, the link closes within
+four ``ing_clk`` edges (5.0 ns), the flag crosses and the core reset
+asserts within four ``core_clk`` edges (4.4 ns), and the write pointer
+clears within four more ``ing_clk`` edges (5.0 ns), 14.4 ns in all. The
+read side leaves its reset at least two ``core_clk`` edges (2.2 ns) after
+``core_rst_n`` rises, so any pulse over 12.2 ns keeps the order, and 20 ns
+leaves margin for two gated cycles and for the synchronizers' extra edge.
 
 Modes and scan
 --------------
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and the tester drives
-one 100 MHz clock into both clock pins. The reset synchronizers pass the
-pins through, the clock gates are open through their test enable, and the
+one 100 MHz clock into both clock pins. The link domain's reset
+synchronizer passes its pin through, the core reset and the FIFO resets
+come from flops on the chains, the clock gates are open through their test enable, and the
 macro enables are held off. Full scan uses eight chains, stitched by
 placement. Chain 0 holds every ``ing_clk`` flop and chains 1 to 7 share the
 ``core_clk`` flops, so no chain crosses the trees. The kit's scan flop

@@ -100,14 +100,15 @@ module hpt_async_fifo #(
     end
   end
 
-  assign read_empty = read_gray == write_gray_sync;
+  // nothing is popped while the read side is in reset
+  assign read_empty = read_gray == write_gray_sync || !read_rst_n;
   assign read_data = storage[read_bin[ADDR_W-1:0]];
 
-  no_overflow: assert property (@(posedge write_clk) disable iff (!write_rst_n)
+  no_overflow: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
     write_en |-> 32'(write_used) < DEPTH)
     else $error("hpt_async_fifo: write into a full FIFO");
 
-  no_underflow: assert property (@(posedge read_clk) disable iff (!read_rst_n)
+  no_underflow: assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
     read_en |-> !read_empty)
     else $error("hpt_async_fifo: read from an empty FIFO");
 

@@ -13,7 +13,9 @@ module hpt_ingress
   input  logic                          ing_rst_n,
   input  logic                          core_clk,
   input  logic                          core_rst_n,
-  input  logic                          core_fifo_rst_n,
+  input  logic                          link_open,
+  input  logic                          fifo_write_rst_n,
+  input  logic                          fifo_read_rst_n,
   input  logic                          scan_mode,
 
   input  logic                          link_valid,
@@ -25,6 +27,7 @@ module hpt_ingress
   output logic [7:0]                    reg_addr,
   output logic [31:0]                   reg_wdata,
   input  logic                          read_ready,
+  output logic                          read_popped,
   output logic                          epoch_end,
 
   input  logic [1:0]                    track_filter,
@@ -68,8 +71,6 @@ module hpt_ingress
   logic        ready_q;
   logic        capture_valid;
   logic [63:0] capture_data;
-  logic        reset_done;
-  logic        reset_done_sync;
   logic [4:0]  fifo_used;
 
   assign link_ready = ready_q & ing_rst_n;
@@ -85,24 +86,9 @@ module hpt_ingress
       ready_q <= 1'b0;
     end else begin
       capture_valid <= link_valid & ready_q;
-      ready_q <= reset_done_sync && (6'(fifo_used) + 6'(capture_valid) < 6'd15);
+      ready_q <= link_open && fifo_write_rst_n && (6'(fifo_used) + 6'(capture_valid) < 6'd15);
     end
   end
-
-  // core reset done
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      reset_done <= 1'b0;
-    else
-      reset_done <= 1'b1;
-  end
-
-  hpt_sync u_done_sync (
-    .clk(ing_clk),
-    .rst_n(ing_rst_n),
-    .d(reset_done),
-    .q(reset_done_sync)
-  );
 
   // FIFO and pop
 
@@ -114,12 +100,12 @@ module hpt_ingress
   hpt_async_fifo #(.WIDTH(64), .ADDR_W(4)) u_fifo (
     .scan_mode(scan_mode),
     .write_clk(ing_clk),
-    .write_rst_n(ing_rst_n),
+    .write_rst_n(fifo_write_rst_n),
     .write_en(capture_valid),
     .write_data(capture_data),
     .write_used(fifo_used),
     .read_clk(core_clk),
-    .read_rst_n(core_fifo_rst_n),
+    .read_rst_n(fifo_read_rst_n),
     .read_en(pop),
     .read_data(head),
     .read_empty(fifo_empty)
@@ -127,6 +113,7 @@ module hpt_ingress
 
   assign head_type = head[63:60];
   assign pop = !fifo_empty && (read_ready || head_type != PKT_REG_READ);
+  assign read_popped = pop && head_type == PKT_REG_READ;
 
   // decode stage
 
@@ -375,11 +362,11 @@ module hpt_ingress
       assign slot_page[s][k] = stored;
     end
 
-    count_in_range: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    count_in_range: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       table_count[s] <= (SLOT_W+1)'(SLOTS))
       else $error("hpt_ingress: slice %0d has more than %0d in flight", s, SLOTS);
 
-    retire_when_busy: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    retire_when_busy: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       retire[s] |-> table_count[s] != '0)
       else $error("hpt_ingress: retire from slice %0d with nothing in flight", s);
   end
@@ -594,16 +581,16 @@ module hpt_ingress
         listed = 1'b1;
   endfunction
 
-  new_not_in_flight: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  new_not_in_flight: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     new_go |-> !listed(slot_valid[stage_slice], slot_page[stage_slice], page))
     else $error("hpt_ingress: page %h issued while in flight", $sampled(page));
 
-  replay_not_in_flight: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  replay_not_in_flight: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     replay_go |-> !listed(slot_valid[replay_slice], slot_page[replay_slice], replay_page) && !(new_go && page == replay_page))
     else $error("hpt_ingress: page %h replayed while in flight", $sampled(replay_page));
 
   // pop and hash one cycle, crossbar register the next
-  issue_in_two: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  issue_in_two: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     new_go |=> new_valid[$past(stage_slice)])
     else $error("hpt_ingress: record not on the crossbar two cycles after its pop");
 

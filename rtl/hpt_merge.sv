@@ -263,15 +263,15 @@ module hpt_merge
 
   // checks
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> space)
     else $error("hpt_merge: beat pushed into a full output stage");
 
-  offers_last: assert property (@(posedge clk) disable iff (!rst_n)
+  offers_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state == PAGE && &offers_ready |-> |offer_valid)
     else $error("hpt_merge: slices ran out of offers with %0d pages left", pages_left);
 
-  one_winner: assert property (@(posedge clk) disable iff (!rst_n)
+  one_winner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> $onehot(winner))
     else $error("hpt_merge: offer selection is not one-hot");
 

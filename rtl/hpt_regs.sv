@@ -14,6 +14,7 @@ module hpt_regs
   input  logic                   reg_read,
   input  logic [7:0]             reg_addr,
   input  logic [31:0]            reg_wdata,
+  input  logic                   read_popped,
   output logic                   read_ready,
 
   output logic                   answer_valid,
@@ -226,8 +227,8 @@ module hpt_regs
   assign queue_pop = answer_valid && answer_ready;
   assign queue_next = queue_count + 3'(reg_read) - 3'(queue_pop);
 
-  // The ingress pops a read a cycle before it shows here, so read_ready keeps
-  // one entry free for that read on top of the one it lets through.
+  // The ingress pops a read a cycle before it shows here, so read_ready counts
+  // that read and keeps one entry free for the one it lets through.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= '0;
@@ -238,7 +239,7 @@ module hpt_regs
       queue_head <= queue_head + 2'(queue_pop);
       queue_tail <= queue_tail + 2'(reg_read);
       queue_count <= queue_next;
-      read_ready <= queue_next <= 3'(QUEUE - 2);
+      read_ready <= queue_next + 3'(read_popped) <= 3'(QUEUE - 1);
     end
   end
 
@@ -262,7 +263,7 @@ module hpt_regs
   assign answer_valid = queue_count != '0;
   assign answer_data = queue_data[queue_head];
 
-  no_answer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_answer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reg_read |-> queue_count < 3'(QUEUE) || queue_pop)
     else $error("hpt_regs: register read with the answer queue full");
 

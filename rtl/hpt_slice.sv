@@ -1252,7 +1252,7 @@ module hpt_slice #(
   // ---------------------------------------------------------------------------
   // checks
 
-  queue_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     5'(queue_count) + 5'(rep_valid) + 5'(new_valid) <= 5'd8 + 5'(start));
 
   // a record that finds the slice idle retires within ten cycles
@@ -1260,20 +1260,20 @@ module hpt_slice #(
 
   assign idle_arrival = (new_valid || rep_valid) && !busy;
 
-  retire_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  retire_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(idle_arrival && rst_n, 10) && $past(rst_n, 9) && $past(rst_n, 8) && $past(rst_n, 7)
       && $past(rst_n, 6) && $past(rst_n, 5) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2)
       && $past(rst_n, 1)
     |-> retire || $past(retire, 1) || $past(retire, 2) || $past(retire, 3) || $past(retire, 4)
       || $past(retire, 5) || $past(retire, 6) || $past(retire, 7) || $past(retire, 8) || $past(retire, 9));
 
-  walk_only_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  walk_only_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     walk_start |-> !busy && !new_valid && !rep_valid);
 
-  take_only_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  take_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offer_take |-> offer_valid);
 
-  no_records_frozen: assert property (@(posedge clk) disable iff (!rst_n)
+  no_records_frozen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     new_valid || rep_valid |-> !bist_active && !walk_running && !walk_done);
 
 endmodule

@@ -24,32 +24,25 @@ module hpt_top #(
   import hpt_pkg::*;
 
   // resets
-  logic core_rst_sync_n;
-  logic core_fifo_rst_n;
   logic ing_rst_sync_n;
-  logic both_rst_n;
+  logic link_open;
+  logic fifo_write_rst_n;
+  logic core_rst_sync_n;
+  logic stream_open;
+  logic fifo_read_rst_n;
 
-  assign both_rst_n = core_rst_n & ing_rst_n;
-
-  hpt_reset_sync u_core_reset (
-    .clk(core_clk),
-    .arst_n(core_rst_n),
+  hpt_reset_ctrl u_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ing_clk(ing_clk),
+    .ing_rst_n(ing_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_rst_sync_n)
-  );
-
-  hpt_reset_sync u_core_fifo_reset (
-    .clk(core_clk),
-    .arst_n(both_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n(core_fifo_rst_n)
-  );
-
-  hpt_reset_sync u_ing_reset (
-    .clk(ing_clk),
-    .arst_n(both_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n(ing_rst_sync_n)
+    .ing_rst_sync_n(ing_rst_sync_n),
+    .link_open(link_open),
+    .fifo_write_rst_n(fifo_write_rst_n),
+    .core_rst_sync_n(core_rst_sync_n),
+    .stream_open(stream_open),
+    .fifo_read_rst_n(fifo_read_rst_n)
   );
 
   // ingress to registers
@@ -58,6 +51,7 @@ module hpt_top #(
   logic [7:0]  reg_addr;
   logic [31:0] reg_wdata;
   logic        read_ready;
+  logic        read_popped;
   logic        packet_epoch_end;
 
   // control
@@ -115,13 +109,16 @@ module hpt_top #(
 
   // report stream before its reset gate
   logic rpt_tvalid_q;
+  logic rpt_tready_open;
 
   hpt_ingress #(.SLICES(SLICES)) u_ingress (
     .ing_clk(ing_clk),
     .ing_rst_n(ing_rst_sync_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .core_fifo_rst_n(core_fifo_rst_n),
+    .link_open(link_open),
+    .fifo_write_rst_n(fifo_write_rst_n),
+    .fifo_read_rst_n(fifo_read_rst_n),
     .scan_mode(scan_mode),
     .link_valid(link_valid),
     .link_data(link_data),
@@ -131,6 +128,7 @@ module hpt_top #(
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .read_ready(read_ready),
+    .read_popped(read_popped),
     .epoch_end(packet_epoch_end),
     .track_filter(track_filter),
     .freeze(freeze),
@@ -210,7 +208,7 @@ module hpt_top #(
     .rpt_tvalid(rpt_tvalid_q),
     .rpt_tdata(rpt_tdata),
     .rpt_tlast(rpt_tlast),
-    .rpt_tready(rpt_tready)
+    .rpt_tready(rpt_tready_open)
   );
 
   hpt_regs #(.SLICES(SLICES)) u_regs (
@@ -222,6 +220,7 @@ module hpt_top #(
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .read_ready(read_ready),
+    .read_popped(read_popped),
     .answer_valid(answer_valid),
     .answer_data(answer_data),
     .answer_ready(answer_ready),
@@ -259,8 +258,9 @@ module hpt_top #(
     .check(bist_check)
   );
 
-  // the stream is quiet while the core domain is in reset
-  assign rpt_tvalid = rpt_tvalid_q & core_rst_sync_n;
+  // the stream is quiet from the core reset request to the end of the reset
+  assign rpt_tvalid = rpt_tvalid_q & stream_open;
+  assign rpt_tready_open = rpt_tready & stream_open;
 
   // chains are stitched by placement; the ports stay quiet until then
   assign scan_out = '0;

@@ -34,7 +34,7 @@ reason = "the scan chains are stitched after the first global placement, so only
 scheme = "reset"
 from = ["core_rst_n", "ing_rst_n"]
 modes = ["func"]
-reason = "raw resets reach only the reset synchronizers"
+reason = "raw resets reach only the link domain's reset synchronizer and the two-flop synchronizers of the reset sequence"
 
 # the workload's sustained update phase, between two figures that it prints
 [power]
@@ -47,16 +47,22 @@ what = "unread_input"
 names = ["link_data[32]", "link_data[33]", "link_data[34]", "link_data[35]", "link_data[36]", "link_data[37]", "link_data[38]", "link_data[39]", "link_data[48]", "link_data[49]", "link_data[50]", "link_data[51]", "link_data[52]", "link_data[53]", "link_data[54]", "link_data[55]", "link_data[56]", "link_data[57]", "link_data[58]", "link_data[59]"]
 reason = "bits [59:48] and [39:32] of a link beat carry no field in any packet type, so nothing reads them"
 
-# the FIFO crossing and the reset-done flag
+# the FIFO crossing and the reset sequence
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.u_fifo.read_gray", "u_ingress.u_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+gated_by = ["u_reset.read_hold", "u_reset.u_read_hold.q"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer that its own side's synchronous reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.reset_done"]
-reason = "the core domain's reset-done level, through a two-flop synchronizer into ing_clk"
+from = ["u_reset.link_closed"]
+reason = "the link-closed flag of a core reset, a level through a two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.read_hold"]
+reason = "the FIFO read side's reset, a level through a two-flop synchronizer into ing_clk, where it clears the write pointer"
 
 [[crossing]]
 scheme = "qualified"

@@ -4,7 +4,7 @@ module hpt_bist_tb;
 
   localparam real CORE_NS = 1.111;
   localparam real ING_NS = 1.25;
-  localparam real RESET_NS = 12.0;
+  localparam real RESET_NS = 20.0;
   localparam int POLL_GAP = 200;
   localparam int POLL_LIMIT = 40;
 

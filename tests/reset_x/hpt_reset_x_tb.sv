@@ -4,7 +4,7 @@ module hpt_reset_x_tb;
 
   localparam real CORE_NS = 1.111;
   localparam real ING_NS = 1.25;
-  localparam real RESET_NS = 10.0;
+  localparam real RESET_NS = 20.0;
   localparam real ASSERT_NS = 0.2;
   localparam int IDLE_CYCLES = 300;
   localparam int READY_RISE_LIMIT = 32;
@@ -82,9 +82,10 @@ module hpt_reset_x_tb;
 
   // known-value monitors
   // Outputs are read at falling edges, where nothing in the block moves.
-  // link_ready and rpt_tvalid must be 0 from the first edge after the
-  // resets fall. The remaining outputs are judged once the resets are
-  // released. An unknown output is reported once and then counted.
+  // link_ready must be 0 from the first edge after the resets fall, and
+  // rpt_tvalid from the third core_clk edge, once the reset request has
+  // crossed its synchronizer. The remaining outputs are judged once the
+  // resets are released. An unknown output is reported once and then counted.
   bit in_reset = 1'b0;
   bit released = 1'b0;
   int unknown_cycles[string];
@@ -99,8 +100,14 @@ module hpt_reset_x_tb;
     unknown_cycles[name]++;
   endfunction
 
+  int core_edges_in_reset = 0;
+
+  always @(posedge core_clk)
+    if (in_reset)
+      core_edges_in_reset++;
+
   always @(negedge core_clk) begin
-    if (in_reset && rpt_tvalid !== 1'b0)
+    if (in_reset && core_edges_in_reset >= 3 && rpt_tvalid !== 1'b0)
       fail($sformatf("rpt_tvalid is %b in reset", rpt_tvalid));
     if (released) begin
       if ($isunknown(rpt_tvalid))

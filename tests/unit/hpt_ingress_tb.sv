@@ -11,22 +11,26 @@ module hpt_ingress_tb;
   logic core_clk = 1'b0;
   logic ing_pin_n = 1'b0;
   logic core_pin_n = 1'b0;
-  logic both_pin_n;
   logic core_rst_n;
-  logic core_fifo_rst_n;
   logic ing_rst_n;
+  logic link_open;
+  logic fifo_write_rst_n;
+  logic fifo_read_rst_n;
+  logic stream_open;
 
-  assign both_pin_n = ing_pin_n & core_pin_n;
-
-  logic core_sync_n;
-  logic core_hold = 1'b0;
-
-  hpt_reset_sync u_core_reset (.clk(core_clk), .arst_n(core_pin_n), .scan_mode(1'b0), .rst_n(core_sync_n));
-
-  // core_hold keeps the core side in reset after both pins are released
-  assign core_rst_n = core_sync_n & !core_hold;
-  hpt_reset_sync u_fifo_reset (.clk(core_clk), .arst_n(both_pin_n), .scan_mode(1'b0), .rst_n(core_fifo_rst_n));
-  hpt_reset_sync u_ing_reset (.clk(ing_clk), .arst_n(both_pin_n), .scan_mode(1'b0), .rst_n(ing_rst_n));
+  hpt_reset_ctrl u_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_pin_n),
+    .ing_clk(ing_clk),
+    .ing_rst_n(ing_pin_n),
+    .scan_mode(1'b0),
+    .ing_rst_sync_n(ing_rst_n),
+    .link_open(link_open),
+    .fifo_write_rst_n(fifo_write_rst_n),
+    .core_rst_sync_n(core_rst_n),
+    .stream_open(stream_open),
+    .fifo_read_rst_n(fifo_read_rst_n)
+  );
 
   initial begin
     #($urandom_range(0, 1000) * 0.001);
@@ -63,7 +67,9 @@ module hpt_ingress_tb;
     .ing_rst_n(ing_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .core_fifo_rst_n(core_fifo_rst_n),
+    .link_open(link_open),
+    .fifo_write_rst_n(fifo_write_rst_n),
+    .fifo_read_rst_n(fifo_read_rst_n),
     .scan_mode(1'b0),
     .link_valid(link_valid),
     .link_data(link_data),
@@ -73,6 +79,7 @@ module hpt_ingress_tb;
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .read_ready(read_ready),
+    .read_popped(),
     .epoch_end(epoch_end),
     .track_filter(track_filter),
     .freeze(freeze),
@@ -329,7 +336,8 @@ module hpt_ingress_tb;
       if ({drop_queue, drop_hold, drop_freeze, drop_format} !== {exp_drop_queue, exp_drop_hold, exp_drop_freeze, exp_drop_format})
         fail($sformatf("drops %b, model %b", {drop_queue, drop_hold, drop_freeze, drop_format},
                        {exp_drop_queue, exp_drop_hold, exp_drop_freeze, exp_drop_format}));
-      expect_idle = !dut.stage_access && hold_q.size() == 0;
+      // a record that freeze or the filter drops holds nothing up
+      expect_idle = !dut.live && hold_q.size() == 0;
       for (int s = 0; s < SLICES; s++)
         if (table_q[s].size() != 0)
           expect_idle = 1'b0;
@@ -525,21 +533,19 @@ module hpt_ingress_tb;
       if (link_ready)
         fail("link_ready high in reset");
     end
-    core_hold = 1'b1;
     ing_pin_n = 1'b1;
-    core_pin_n = 1'b1;
     repeat (20) begin
       @(posedge ing_clk);
       if (link_ready)
         fail("link_ready high while the core side is in reset");
     end
-    core_hold = 1'b0;
+    core_pin_n = 1'b1;
     while (!link_ready && rise < 40) begin
       @(posedge ing_clk);
       rise++;
     end
-    // the reset-done flag takes a core edge and two ing edges to cross
-    if (rise < 3 || rise > 8)
+    // the request crosses into core_clk, the read side's release back into ing_clk
+    if (rise < 4 || rise > 10)
       fail($sformatf("link_ready rose %0d ing cycles after the core left reset", rise));
     drain();
     if (popped_access != 1)
@@ -593,11 +599,19 @@ module hpt_ingress_tb;
       core_pin_n = 1'b0;
     if (ing)
       ing_pin_n = 1'b0;
-    #0.01;
-    if (link_ready)
-      fail("link_ready high during reset");
+    if (ing) begin
+      #0.01;
+      if (link_ready)
+        fail("link_ready high during reset");
+    end else begin
+      // a core reset first closes the link at an ing_clk edge
+      repeat (4) @(posedge ing_clk);
+      #0.01;
+      if (link_ready)
+        fail("link_ready high four ing_clk edges into a core reset");
+    end
     mark_lost();
-    core_cycles(10);
+    core_cycles(18);
     core_pin_n = 1'b1;
     ing_pin_n = 1'b1;
   endtask

@@ -15,6 +15,7 @@ module hpt_regs_tb;
   logic [7:0]             reg_addr;
   logic [31:0]            reg_wdata;
   logic                   read_ready;
+  logic                   read_popped = 1'b0;
   logic                   answer_valid;
   logic [39:0]            answer_data;
   logic                   answer_ready = 1'b1;
@@ -44,6 +45,7 @@ module hpt_regs_tb;
     .reg_read(reg_read),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
+    .read_popped(read_popped),
     .read_ready(read_ready),
     .answer_valid(answer_valid),
     .answer_data(answer_data),
@@ -211,10 +213,16 @@ module hpt_regs_tb;
   bit      staged_valid = 1'b0;
   bit      read_stalled_seen = 1'b0;
 
+  // the read to be taken at the next edge is chosen at the falling edge, and
+  // shown to the DUT on read_popped, as the ingress shows its pop
+
+  always @(negedge clk)
+    read_popped = rst_n === 1'b1 && packet_q.size() > 0 && !packet_q[0].write && read_ready;
+
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       staged_valid <= 1'b0;
-    end else if (packet_q.size() > 0 && (packet_q[0].write || read_ready)) begin
+    end else if (packet_q.size() > 0 && (packet_q[0].write || read_popped)) begin
       staged <= packet_q[0];
       staged_valid <= 1'b1;
       void'(packet_q.pop_front());

@@ -36,10 +36,10 @@ timing: $(BUILD)/placed.timing.txt
 
 # content hashes
 # A stage's stamp is rewritten only when the content of what it reads
-# changes, so a new date alone never redoes a stage.
+# changes, so a new date, folder or checkout alone never redoes a stage.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(subst $(CURDIR)/,,$(2))'; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -168,6 +168,55 @@ check-floorplan-fault: $(BUILD)/placed.odb
 	@mkdir -p $(BUILD)/fault
 	PLACED_ODB=$< FAULT_ODB=$(BUILD)/fault/placed.odb $(PLACE_ROUTE) -exit tests/cases/flipped_macro.tcl > $(BUILD)/fault/flip.log 2>&1
 	! FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$(BUILD)/fault/placed.odb $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# make views writes what the controller's top level reads of the final block
+# into build/views: layout, abstract and netlist, a Liberty model and SPEF
+# for each corner, and the constraints of each mode.
+
+.PHONY: views views-layout views-timing views-sdc
+
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+
+views: views-layout views-timing views-sdc
+views-layout: $(addprefix $(VIEWS)/hpt_top.,gds def lef v)
+views-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_top.$(corner).lib $(VIEWS)/hpt_top.$(corner).spef)
+views-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/hpt_top.$(mode).sdc)
+
+# $(call view_log,LOG) shows the tail of a failed session's log
+view_log = { tail -5 $(1); echo "see $(1)"; false; }
+
+# layout, abstract and netlist
+$(VIEWS)/hpt_top.gds $(VIEWS)/hpt_top.def: $(VIEWS)/hpt_top.%: $(FINAL_DIR)/hpt_top.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/hpt_top.lef $(VIEWS)/hpt_top.v &: $(BUILD)/final.odb flow/views_layout.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEW_ODB=$< VIEW_LEF=$(VIEWS)/hpt_top.lef VIEW_NETLIST=$(VIEWS)/hpt_top.v \
+	  $(PLACE_ROUTE) -exit flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1 || $(call view_log,$(VIEW_WORK)/layout.log)
+
+# The models are timed without the ports' driving cell, whose delay a model
+# writer can count into every arc. The top level drives the ports itself.
+$(VIEW_WORK)/hpt_top.func.sdc: constraints/hpt_top.func.sdc
+	@mkdir -p $(@D)
+	sed -E '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@ || { rm $@; false; }
+
+# Liberty and SPEF, one session for each corner
+$(VIEWS)/hpt_top.%.lib $(VIEWS)/hpt_top.%.spef: $(BUILD)/final.odb $(VIEW_WORK)/hpt_top.func.sdc flow/views_timing.tcl
+	VIEW_CORNER=$* VIEW_ODB=$< VIEW_SDC=$(VIEW_WORK)/hpt_top.func.sdc \
+	  VIEW_SPEF=$(VIEWS)/hpt_top.$*.spef VIEW_LIBERTY=$(VIEWS)/hpt_top.$*.lib \
+	  $(PLACE_ROUTE) -exit flow/views_timing.tcl > $(VIEW_WORK)/$*.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.log)
+
+# constraints of each mode, as read on the routed block
+$(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(BUILD)/final.odb $(VIEWS)/hpt_top.slow.spef flow/views_sdc.tcl
+	VIEW_MODE_SDC=$< VIEW_ODB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/hpt_top.slow.spef VIEW_SDC=$@ \
+	  $(PLACE_ROUTE) -exit flow/views_sdc.tcl > $(VIEW_WORK)/$*.sdc.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.sdc.log)
 
 # ---------------------------------------------------------------------------
 # Verification checks
@@ -529,7 +578,7 @@ $(FINAL_NETLIST): $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	$(call CHECK_WRITE_NETLIST,$<,$@)
 
-signoff: final $(FINAL_NETLIST)
+signoff: final $(FINAL_NETLIST) views
 	@failed=0; \
 	signoff run signoff/hpt_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.txt 2>&1; \
 	status=$$?; tail -3 $(BUILD)/signoff.txt; \

@@ -168,3 +168,92 @@ Minor findings
        and report ports in ``shift``, the resets).
      - Every port is constrained or excepted, with a reason, in both modes.
      - The early sign-off run in CI (``constrained``, ``exceptions``).
+
+Second review
+-------------
+
+A second reading of the plan, against the requirements only, worked six
+more cases through it. Each held against the plan as first written. Four
+were already answered by the design as built, and the directed test named
+below shows it. Two were faults of the reset scheme. Their tests failed on
+the earlier RTL (every reset run of ``core_rst_n`` alone moved
+``link_ready`` off its clock edge, and every reset moved the FIFO's
+far-side resets off theirs), and pass since the reset sequence was
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - ``rpt_tready`` registered at its pin. The output flops hold beat D0
+       while the consumer takes it, and the logic sees the ready of the
+       cycle before, so D0 is sent twice, or replaced while ``rpt_tvalid``
+       waits when ready has just fallen. A deeper skid buffer does not
+       help, because hold or advance must be decided at the edge itself.
+     - Serious
+     - Already built so: the live ``rpt_tready`` enables only the output
+       and skid flops at the pins, and the merge sees only the skid
+       entry's registered state.
+     - Run ``handshake`` (four ready patterns, every beat compared in
+       order) and the stream stability assertions.
+   * - R21
+     - ``link_ready`` registered and falling at 15 entries. With pops
+       stopped by a fifth register read, two beats are in flight when the
+       registered ready falls, not one, and the 17th overwrites the oldest
+       unread word.
+     - Serious
+     - Already built so: the ready flop counts the beat in the capture
+       flop as used, so at most one beat follows its fall and the FIFO
+       holds at most 16.
+     - Run ``backlog`` (consumer stopped, reads ahead of records at full
+       link rate), with the FIFO's overflow assertion.
+   * - R22
+     - A record dropped at a full slice queue after it was issued leaves
+       its page in the in-flight table for good, and every later record of
+       the page waits in the hold buffer until it fills.
+     - Serious
+     - Already built so: the in-flight table (eight per slice) is the
+       slice's credit. A record finds the table full and is dropped before
+       it is issued, and the eight-entry queue can never overflow, which
+       the slice asserts.
+     - Run ``slice_drop`` (queue drops at full rate, then the dropped
+       pages counted normally).
+   * - R23
+     - The plan did not say which epoch owns records still held or in the
+       pipeline at an epoch end, so a report could omit a page that the
+       link sent five times before the epoch-end packet.
+     - Serious
+     - Already built so, and now stated in the ordering table: records
+       accepted before the epoch end belong to that epoch. New records are
+       freeze drops, and the walk starts only when the hold buffer, the
+       crossbar, the queues and the engines are empty.
+     - Run ``epoch_edge`` (five, five and twelve records and then the
+       epoch end, and a timer end with records held).
+   * - R24
+     - ``core_rst_n`` alone in mid-traffic forced ``link_ready`` low
+       asynchronously, inside the controller's setup window, so part of
+       the controller could see a transfer and part a stall.
+     - Serious
+     - ``hpt_reset_ctrl`` synchronizes ``core_rst_n`` into ``ing_clk``,
+       drops the ready flop there, and asserts the core's reset only after
+       that closing has crossed back. The minimum reset length is now
+       20 ns.
+     - Edge monitor on ``link_ready`` in every run, with resets at random
+       phases in runs ``reset``.
+   * - R25
+     - ``ing_rst_n`` alone reached the synchronous resets of the FIFO's
+       read side asynchronously, so some pointer bits could clear and
+       others advance at one edge, and the running core could decode a
+       stale word.
+     - Serious
+     - The read side is reset by a ``core_clk`` flop, reports itself
+       empty in reset, and the write pointer is cleared in ``ing_clk``
+       only after that reset has crossed over, so pops stop first.
+     - Edge monitors on the FIFO's two reset pins in every run, with
+       resets at random phases in runs ``reset``.

@@ -55,18 +55,13 @@
       "+test=random +seed=1 +long",
       "+test=random +seed=2 +long",
       "+test=random +seed=3 +long",
-      "+test=repeat +seed=4",
-      "+test=alternate +seed=5",
+      "+test=repeat,alternate +seed=4",
       "+test=reset +seed=6",
       "+test=reset +seed=7",
       "+test=registers +seed=8",
       "+test=bist +seed=9",
       "+test=epoch +seed=10",
-      "+test=handshake +seed=11",
-      "+test=backlog +seed=12",
-      "+test=slice_drop +seed=13",
-      "+test=epoch_edge +seed=14",
-      "+test=spaced_reads +seed=15"
+      "+test=handshake,backlog,spaced_reads,slice_drop,epoch_edge +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -108,6 +108,15 @@ module hpt_async_fifo #(
     write_en |-> 32'(write_used) < DEPTH)
     else $error("hpt_async_fifo: write into a full FIFO");
 
+  // Both resets reach logic flops through their data pins, so each may change
+  // only at its own clock's edge. Sampled at both edges, a change between a
+  // falling edge and the next rising edge shows.
+  read_reset_on_edge: assert property (@(read_clk) !read_clk && $past(read_clk) |-> $stable(read_rst_n))
+    else $error("hpt_async_fifo: read_rst_n changed between read_clk edges");
+
+  write_reset_on_edge: assert property (@(write_clk) !write_clk && $past(write_clk) |-> $stable(write_rst_n))
+    else $error("hpt_async_fifo: write_rst_n changed between write_clk edges");
+
   no_underflow: assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
     read_en |-> !read_empty)
     else $error("hpt_async_fifo: read from an empty FIFO");

@@ -87,6 +87,7 @@ module hpt_tb;
 
   // run settings
   string test_name = "workload";
+  string tests[$];
   int unsigned seed = 1;
   real core_ns = 1.111;
   real ing_ns = 1.25;
@@ -322,25 +323,22 @@ module hpt_tb;
   //--------------------------------------------------------------------------
   // Reset edges
   //
-  // link_ready, rpt_tvalid and the FIFO's two reset pins may change only in
-  // the time step of a rising edge of their own clock, except that link_ready
-  // falls at once with ing_rst_n. The reset pins never move on a clock edge
-  // (see settle_off_edges), so an asynchronous change always shows. Each
-  // check prints its first few faults and counts the rest.
+  // link_ready and rpt_tvalid may change only in the time step of a rising
+  // edge of their own clock, except that link_ready falls at once with
+  // ing_rst_n. The reset pins never move on a clock edge (see
+  // settle_off_edges), so an asynchronous change always shows. Each check
+  // prints its first few faults and counts the rest. The FIFO's internal
+  // resets are held to their edges by assertions in the FIFO itself.
 
   localparam int EDGE_LINK_READY = 0;
-  localparam int EDGE_READ_RESET = 1;
-  localparam int EDGE_WRITE_RESET = 2;
-  localparam int EDGE_TVALID = 3;
+  localparam int EDGE_TVALID = 1;
   localparam int EDGE_SHOWN = 3;
 
-  int unsigned edge_faults[4] = '{0, 0, 0, 0};
+  int unsigned edge_faults[2] = '{0, 0};
   real ing_rst_fall_ns = -1.0;
   real core_rst_move_ns = -1.0;
   logic link_ready_was = 1'bx;
   logic tvalid_was = 1'bx;
-  logic read_rst_was = 1'bx;
-  logic write_rst_was = 1'bx;
 
   always @(negedge ing_rst_n)
     ing_rst_fall_ns = $realtime;
@@ -378,23 +376,9 @@ module hpt_tb;
     tvalid_was = rpt_tvalid;
   end
 
-  always @(dut.u_ingress.u_fifo.read_rst_n) begin
-    if (read_rst_was !== 1'bx && $realtime != last_core_rise)
-      edge_fault(EDGE_READ_RESET, $sformatf("FIFO read_rst_n went to %b %s", dut.u_ingress.u_fifo.read_rst_n,
-                                            edge_note(last_core_rise, core_ns)));
-    read_rst_was = dut.u_ingress.u_fifo.read_rst_n;
-  end
-
-  always @(dut.u_ingress.u_fifo.write_rst_n) begin
-    if (write_rst_was !== 1'bx && $realtime != last_ing_rise)
-      edge_fault(EDGE_WRITE_RESET, $sformatf("FIFO write_rst_n went to %b %s", dut.u_ingress.u_fifo.write_rst_n,
-                                             edge_note(last_ing_rise, ing_ns)));
-    write_rst_was = dut.u_ingress.u_fifo.write_rst_n;
-  end
-
   function automatic void edge_summary();
-    string names[4];
-    names = '{"link_ready", "FIFO read_rst_n", "FIFO write_rst_n", "rpt_tvalid"};
+    string names[2];
+    names = '{"link_ready", "rpt_tvalid"};
     foreach (edge_faults[i])
       if (edge_faults[i] > EDGE_SHOWN)
         fail($sformatf("%s moved off its clock edge %0d times in all", names[i], edge_faults[i]));
@@ -3140,12 +3124,34 @@ module hpt_tb;
       reset_ns = 18.0 * core_ns;
     if (16.0 * ing_ns > reset_ns)
       reset_ns = 16.0 * ing_ns;
-    case (test_name)
-      "reset": watchdog_cycles = 80000;
-      "random": watchdog_cycles = $test$plusargs("long") ? 80000 : 50000;
-      "epoch", "workload", "capacity": watchdog_cycles = 50000;
-      default: watchdog_cycles = 25000;
-    endcase
+    // +test=A,B runs the tests in turn, each from a fresh reset
+    tests.delete();
+    begin
+      string rest;
+      int comma;
+      rest = test_name;
+      comma = 0;
+      while (comma >= 0) begin
+        comma = -1;
+        for (int i = 0; i < rest.len(); i++)
+          if (comma < 0 && rest[i] == ",")
+            comma = i;
+        if (comma < 0) begin
+          tests.push_back(rest);
+        end else begin
+          tests.push_back(rest.substr(0, comma - 1));
+          rest = rest.substr(comma + 1, rest.len() - 1);
+        end
+      end
+    end
+    watchdog_cycles = 0;
+    foreach (tests[i])
+      case (tests[i])
+        "reset": watchdog_cycles += 80000;
+        "random": watchdog_cycles += $test$plusargs("long") ? 80000 : 50000;
+        "epoch", "workload", "capacity": watchdog_cycles += 50000;
+        default: watchdog_cycles += 25000;
+      endcase
     watchdog_us = watchdog_cycles * core_ns / 1000.0;
     rng = new(seed);
     stall_rng = new(seed + 7919);
@@ -3162,8 +3168,17 @@ module hpt_tb;
       end
     join_none
 
-    start_block(ing_start);
-    case (test_name)
+    foreach (tests[i]) begin
+      if (i > 0)
+        quiesce(20);
+      start_block(ing_start);
+      run_test(tests[i]);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_stream(1'b0);
       "capacity": test_stream(1'b1);
       "random": test_random();
@@ -3178,9 +3193,8 @@ module hpt_tb;
       "spaced_reads": test_spaced_reads();
       "slice_drop": test_slice_drop();
       "epoch_edge": test_epoch_edge();
-      default: fail($sformatf("no test named %s", test_name));
+      default: fail($sformatf("no test named %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

@@ -347,11 +347,8 @@ BIST_STUCK ?= 2,1,77,40,1
 check-bist: $(CHECKS)/cells/cells.f $(filter $(CHECKS)/placed.v,$(BIST_NETLIST))
 	@mkdir -p $(BIST_DIR)
 	@$(call need_file,$@,$(BIST_NETLIST))
-	@sed 's/\bmodule fakeregfile_128x64\b/module fakeregfile_128x64_base/' $(BIST_MODEL) > $(BIST_DIR)/fakeregfile_128x64_base.sv
-	@grep -q 'module fakeregfile_128x64_base' $(BIST_DIR)/fakeregfile_128x64_base.sv || \
-	  { echo "$@ FAIL: no fakeregfile_128x64 in $(BIST_MODEL)"; exit 1; }
-	@{ cat $<; printf '%s\n' $(BIST_DIR)/fakeregfile_128x64_base.sv tests/bist/fakeregfile_128x64_fault.sv \
-	  $(BIST_NETLIST) tests/bist/hpt_bist_tb.sv; } > $(BIST_DIR)/netlist.f
+	@grep -q 'stuck=' $(BIST_MODEL) || { echo "$@ FAIL: $(BIST_MODEL) has no stuck-at option"; exit 1; }
+	@{ cat $<; printf '%s\n' $(BIST_MODEL) $(BIST_NETLIST) tests/bist/hpt_bist_tb.sv; } > $(BIST_DIR)/netlist.f
 	@failed=0; \
 	$(call run_bench,clean,$(BIST_DIR)/clean.log,$(CHECK_SIM_NETLIST) -f $(BIST_DIR)/netlist.f --top hpt_bist_tb) || failed=1; \
 	$(call run_bench,stuck $(BIST_STUCK),$(BIST_DIR)/stuck.log,$(CHECK_SIM_NETLIST) -f $(BIST_DIR)/netlist.f --top hpt_bist_tb +stuck=$(BIST_STUCK)) || failed=1; \
@@ -360,7 +357,7 @@ check-bist: $(CHECKS)/cells/cells.f $(filter $(CHECKS)/placed.v,$(BIST_NETLIST))
 # The BIST check must refuse macros whose bit 0 always reads 1.
 check-bist-fault: $(filter $(CHECKS)/placed.v,$(BIST_NETLIST))
 	@rm -rf $(CHECKS)/bist_fault && mkdir -p $(CHECKS)/bist_fault
-	@sed "s/rdata_out <= mem\[raddr_in\];/rdata_out <= mem[raddr_in] | 64'h1;/" $(BIST_MODEL) > $(CHECKS)/bist_fault/fakeregfile_128x64.sv
+	@sed "s/read_word <= mem\[raddr_in\];/read_word <= mem[raddr_in] | 64'h1;/" $(BIST_MODEL) > $(CHECKS)/bist_fault/fakeregfile_128x64.sv
 	@grep -q "64'h1;" $(CHECKS)/bist_fault/fakeregfile_128x64.sv || { echo "$@ FAIL: the model was not changed"; exit 1; }
 	@$(call expect_refusal,$@,$(CHECKS)/bist_fault/check.log,clean: FAIL,check-bist \
 	  BIST_MODEL=$(CHECKS)/bist_fault/fakeregfile_128x64.sv BIST_DIR=$(CHECKS)/bist_fault/run)
@@ -369,11 +366,12 @@ check-bist-fault: $(filter $(CHECKS)/placed.v,$(BIST_NETLIST))
 # ---------------------------------------------------------------------------
 # Continuous integration
 # make ci runs the steps below in order and stops at the first that fails.
-# Each step prints its time. Coverage joins CI_SIGNOFF_ONLY at RTL freeze.
+# Each step prints its time. Coverage is in CI_SIGNOFF_ONLY since the RTL
+# freeze.
 
 .PHONY: ci ci-signoff ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
 
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_FUNC_SDC ?= constraints/hpt_top.func.sdc
 CI_SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
 CI_FAULT := $(BUILD)/ci_fault

@@ -58,8 +58,8 @@
       "+test=repeat,alternate +seed=4",
       "+test=reset +seed=6",
       "+test=reset +seed=7",
-      "+test=registers +seed=8",
-      "+test=bist +seed=9",
+      "+test=registers,bist +seed=8",
+      "+test=bist_fault +seed=9 +stuck=2,1,120,45,1",
       "+test=epoch +seed=10",
       "+test=handshake,backlog,spaced_reads,slice_drop,epoch_edge +seed=11"
     ],

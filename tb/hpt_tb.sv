@@ -2379,6 +2379,54 @@ module hpt_tb;
     return $rtoi(cycles_between(from_ns, to_ns) + 0.5);
   endfunction
 
+  // BIST against a cell that the macro model's +stuck option plants: the run
+  // must flag exactly that macro. A cell stuck at 1 is found only by the
+  // march's writes of 0, and one stuck at 0 only by its writes of 1.
+  task automatic test_bist_fault();
+    string plant;
+    int slice;
+    int macro;
+    int address;
+    int bit_index;
+    int stuck;
+    int unsigned value;
+    int unsigned polls;
+
+    if (!$value$plusargs("stuck=%s", plant)
+        || $sscanf(plant, "%d,%d,%d,%d,%d", slice, macro, address, bit_index, stuck) != 5) begin
+      fail("bist_fault needs +stuck=SLICE,MACRO,ADDRESS,BIT,VALUE");
+      return;
+    end
+
+    consumer_mode = CONSUMER_RANDOM;
+    for (int i = 0; i < 40; i++)
+      send_record(fresh_page(i % SLICES), 1'b0);
+    quiesce(60);
+    reg_write(REG_CTRL, 0);
+    quiesce(20);
+    reg_write(REG_BIST_CTRL, 1);
+    value = 1;
+    polls = 0;
+    while ((value & 32'h1) && polls < 100) begin
+      core_wait(40);
+      reg_read(REG_BIST_CTRL, value);
+      polls++;
+    end
+    $display("BIST with stuck-at-%0d in slice %0d macro %0d: BIST_CTRL %08h", stuck, slice, macro, value);
+    if ((value & 32'h7) != 32'h6)
+      fail($sformatf("BIST_CTRL %08h after a run over a stuck cell", value));
+    expect_reg(REG_BIST_FAIL, 32'h1 << (3 * slice + macro));
+
+    // the run still clears the slices, and tracking goes on
+    model.clear_slices();
+    check_stats("after a failed BIST");
+    reg_write(REG_CTRL, CTRL_TRACK);
+    for (int i = 0; i < 200; i++)
+      send_record(fresh_page(i % SLICES), 1'b0);
+    quiesce(60);
+    end_epoch(1'b0, "first epoch after a failed BIST");
+  endtask
+
   task automatic timer_period(int unsigned length, int unsigned reports_wanted, output int period);
     hpt_report got;
     real previous;
@@ -3187,6 +3235,7 @@ module hpt_tb;
       "reset": test_reset();
       "registers": test_registers();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "epoch": test_epoch();
       "handshake": test_handshake();
       "backlog": test_backlog();

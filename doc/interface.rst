@@ -216,9 +216,10 @@ answer queue, for example behind a report, however the reads are spaced.
 Outside a report two more can sit in the stream's output stage while the
 consumer stalls. A read that finds the queue full waits at the head of the
 FIFO and holds the packets behind it (``link_ready`` falls once the FIFO
-fills) until an answer has been sent. At the stated clocks this is the only case in which the block
-holds the link. A link clock faster than the core clock fills the FIFO, and
-``link_ready`` then falls whenever 15 entries are used.
+fills) until an answer has been sent. At the stated clocks this is the only
+case in which the block holds the link. A link clock faster than the core
+clock fills the FIFO, and ``link_ready`` then falls whenever 15 entries are
+used, the beat in the capture flop counted.
 
 Memory BIST
 -----------

@@ -26,6 +26,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
 
 # floorplan
+# The outline was frozen with the RTL, from the synthesized netlist at 52%
+# over the L (the arithmetic is in the run record of the freeze). The core is
+# the L inset by two rows.
+export DIE_AREA = 0 0 231.12 0 231.12 57.78 115.56 57.78 115.56 115.56 0 115.56
+export CORE_AREA = 0.54 0.54 230.58 0.54 230.58 57.24 115.02 57.24 115.02 115.02 0.54 115.02
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

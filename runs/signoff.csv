@@ -7,13 +7,13 @@ hpt_top,bench_update_start_ns,2418
 hpt_top,cell_area_um2,7483.48
 hpt_top,core_area_um2,26335
 hpt_top,die_area_um2,26708.2
-hpt_top,excepted_endpoints,3745
+hpt_top,excepted_endpoints,423
 hpt_top,exceptions,14
-hpt_top,hold_slack_ns,0.010008
+hpt_top,hold_slack_ns,0.009719
 hpt_top,max_delays_ns,2.111
 hpt_top,period_ns,1.111
 hpt_top,power_mw,98.0816
-hpt_top,setup_slack_ns,0.072332
+hpt_top,setup_slack_ns,0.097295
 hpt_top,synth_cells,43810
 hpt_top,timed_endpoints,43542
 hpt_top,wire_length_um,322005

@@ -35,8 +35,6 @@ module fakeregfile_128x64 (
   // instance path, with macros numbered as in BIST_FAIL. A read of that word
   // returns VALUE in that bit, as a stuck cell would. Without the option the
   // model has no fault.
-  localparam string MACRO_NAMES[3] = '{"u_tag_store", "u_entry_table", "u_bucket_table"};
-
   bit   planted = 1'b0;
   int   stuck_address;
   int   stuck_bit;
@@ -55,11 +53,17 @@ module fakeregfile_128x64 (
     int slice;
     int macro;
     int value;
+    string macro_name;
     if ($value$plusargs("stuck=%s", plant)
         && $sscanf(plant, "%d,%d,%d,%d,%d", slice, macro, stuck_address, stuck_bit, value) == 5
         && macro >= 0 && macro < 3) begin
+      case (macro)
+        0: macro_name = "u_tag_store";
+        1: macro_name = "u_entry_table";
+        default: macro_name = "u_bucket_table";
+      endcase
       planted = path_has($sformatf("%m"), $sformatf("g_slice[%0d]", slice))
-                && path_has($sformatf("%m"), MACRO_NAMES[macro]);
+                && path_has($sformatf("%m"), macro_name);
       stuck_value = value[0];
       if (planted)
         $display("stuck-at-%0d planted at bit %0d of address %0d in %m", stuck_value, stuck_bit, stuck_address);

@@ -5,7 +5,7 @@ Every run that decided something, with its record. Slack is the sign-off
 command's where it ran (SS setup in ``func``, hold at FF), and the flow's own
 report otherwise. Cell area leaves out taps, fill and macros. Figures that
 touch the register files rest on their typical-only Liberty and are
-estimates. ``runs/signoff.csv`` holds the figures of run 06, which the
+estimates. ``runs/signoff.csv`` holds the figures of run 08, which the
 sign-off ``record`` check compares later runs against.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
@@ -17,6 +17,8 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 04   ``619d0e6``  whole sign-off     +152 ps    0     +10.9 ps   8 edges ¹   0     7,485 um2  ``run04_first_signoff.rst``
 05   ``b1a69f3``  GDS, ir subset     +62.2 ps   0     +10.6 ps   9 edges ¹   0     n/a        ``run05_ir_grid.rst``
 06   ``2072708``  whole sign-off     +72.3 ps   0     +10.0 ps   n/a         0     7,483 um2  ``run06_second_signoff.rst``
+07   ``1817a27``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
+08   ``0aa6ecc``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -25,3 +27,8 @@ tracks left, and none at the inside corner.
 Run 02 used the working copy just before commit ``52d142f``, and run 01's
 synthesis is of ``bdc1bab``. Runs 03 and 04 built the RTL of ``c11929f``
 with the flow of ``619d0e6``.
+
+Run 07 used the frozen outline before it was committed in ``0aa6ecc``.
+Run 08 is the same layout with the bench of commit ``c3ff68a`` (the
+planted-cell BIST run), and its record is the last section of
+``run07_reset_freeze.rst``.

@@ -1,10 +1,10 @@
 name,figure,value
 hpt_top,bench_capacity_per_kcycle,1000
-hpt_top,bench_cycles,10978
+hpt_top,bench_cycles,10987
 hpt_top,bench_records_per_kcycle,889
-hpt_top,bench_update_end_ns,4666
-hpt_top,bench_update_start_ns,2418
-hpt_top,cell_area_um2,7483.48
+hpt_top,bench_update_end_ns,4676
+hpt_top,bench_update_start_ns,2428
+hpt_top,cell_area_um2,7470.88
 hpt_top,core_area_um2,26335
 hpt_top,die_area_um2,26708.2
 hpt_top,excepted_endpoints,423
@@ -12,8 +12,8 @@ hpt_top,exceptions,14
 hpt_top,hold_slack_ns,0.009719
 hpt_top,max_delays_ns,2.111
 hpt_top,period_ns,1.111
-hpt_top,power_mw,98.0816
+hpt_top,power_mw,98.1803
 hpt_top,setup_slack_ns,0.097295
-hpt_top,synth_cells,43810
-hpt_top,timed_endpoints,43542
-hpt_top,wire_length_um,322005
+hpt_top,synth_cells,43757
+hpt_top,timed_endpoints,43570
+hpt_top,wire_length_um,328178

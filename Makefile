@@ -175,7 +175,7 @@ check-floorplan-fault: $(BUILD)/placed.odb
 # into build/views: layout, abstract and netlist, a Liberty model and SPEF
 # for each corner, and the constraints of each mode.
 
-.PHONY: views views-layout views-timing views-sdc
+.PHONY: views views-layout views-timing views-sdc views-check views-check-fault
 
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(VIEWS)/work
@@ -199,6 +199,29 @@ $(VIEWS)/hpt_top.lef $(VIEWS)/hpt_top.v &: $(BUILD)/final.odb flow/views_layout.
 	@mkdir -p $(VIEW_WORK)
 	VIEW_ODB=$< VIEW_LEF=$(VIEWS)/hpt_top.lef VIEW_NETLIST=$(VIEWS)/hpt_top.v \
 	  $(PLACE_ROUTE) -exit flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1 || $(call view_log,$(VIEW_WORK)/layout.log)
+
+# a test top routed to every pin of the abstract
+views-check: $(VIEWS)/hpt_top.lef flow/views_check.tcl
+	@rm -rf $(VIEW_WORK)/check && mkdir -p $(VIEW_WORK)/check
+	@VIEW_LEF=$(abspath $<) VIEW_CHECK_DIR=$(abspath $(VIEW_WORK)/check) \
+	  $(PLACE_ROUTE) -exit flow/views_check.tcl > $(VIEW_WORK)/check/check.log 2>&1; status=$$?; \
+	  grep -h "^views-check" $(VIEW_WORK)/check/check.log || tail -3 $(VIEW_WORK)/check/check.log; \
+	  test $$status -eq 0 && grep -q "^views-check PASS" $(VIEW_WORK)/check/check.log
+
+# The check must refuse an abstract written with the writer's default
+# merging, whose obstructions crowd three pins on the south edge.
+views-check-fault: $(BUILD)/final.odb flow/views_layout.tcl flow/views_check.tcl
+	@rm -rf $(BUILD)/fault/views && mkdir -p $(BUILD)/fault/views/check
+	@VIEW_ODB=$< VIEW_LEF=$(BUILD)/fault/views/hpt_top.lef VIEW_NETLIST=$(BUILD)/fault/views/hpt_top.v VIEW_BLOAT=10 \
+	  $(PLACE_ROUTE) -exit flow/views_layout.tcl > $(BUILD)/fault/views/layout.log 2>&1
+	@if VIEW_LEF=$(abspath $(BUILD)/fault/views/hpt_top.lef) VIEW_CHECK_DIR=$(abspath $(BUILD)/fault/views/check) \
+	  $(PLACE_ROUTE) -exit flow/views_check.tcl > $(BUILD)/fault/views/check.log 2>&1; then \
+	  echo "$@ FAIL: the check passed"; exit 1; \
+	elif ! grep -q "^views-check FAIL" $(BUILD)/fault/views/check.log; then \
+	  echo "$@ FAIL: the check stopped without its verdict, see $(BUILD)/fault/views/check.log"; exit 1; \
+	fi
+	@grep -h "^views-check:" $(BUILD)/fault/views/check.log
+	@echo "$@ PASS: the check refused it"
 
 # The models are timed without the ports' driving cell, whose delay a model
 # writer can count into every arc. The top level drives the ports itself.
@@ -570,7 +593,8 @@ OWN_CHECKS = check-floorplan \
   "check-scan SCAN_NETLIST=$(FINAL_NETLIST)" \
   "check-bist BIST_NETLIST=$(FINAL_NETLIST)" \
   "check-vt VT_DESIGN=$(FINAL_DEF)" \
-  "ir-map POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef"
+  "ir-map POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
+  views-check
 
 $(FINAL_NETLIST): $(BUILD)/final.odb
 	@mkdir -p $(@D)

@@ -112,10 +112,23 @@ The notch carries no obstruction on any layer, so the top level must not
 treat the whole box as blocked when it places the request scheduler there.
 Signal pins are on M4 (west) and M5 (south), and VDD and VSS are the M9
 straps under the bump pads (seven and six of them). Elsewhere over the L the
-obstructions follow the block's own metal, so some tracks stay open (about
-half of M7, and 10 to 13% of M8 and M9). The top level should put its own
-routing blockage over the L on M8 and M9, since the abstract does not keep
-its signals off the supply layers by itself.
+obstructions follow the block's own metal, each shape grown by one spacing
+before shapes merge, so tracks between them stay open on every layer. The
+top level should put its own routing blockage over the L on M8 and M9,
+since the abstract does not keep its signals off the supply layers by
+itself.
+
+``make views-check`` places the abstract in a test top level on the top's
+tracks (``place_macro``), puts a port on the die edge for every pin, and
+routes all 155 nets on M2 to M7. It fails on a net left unrouted or on any
+router marker. The abstract of run 07 passed with no marker. The same
+layout written with the abstract writer's default merging left three
+spacing faults at pins of the south edge, where one obstruction covered the
+pins and the gaps between them, and ``make views-check-fault`` shows the
+check refusing that abstract. In a trial outside the check, the block
+placed by location alone, off the top's track grid, left about half of its
+pins without an access point, so the top level must place it with
+``place_macro`` or at a location on its tracks.
 
 The netlist leaves out filler, decap and tap cells, which have no logic.
 The GDS holds the register files as empty cells, as the kit gives no

@@ -25,7 +25,14 @@ set box [odb::Rect]
 $box init [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 $block setDieArea $box
 
-write_abstract_lef $::env(VIEW_LEF)
+# Shapes grow by one spacing before they merge. The writer's default of ten
+# merged the pins of the south edge and the gaps between them into one
+# obstruction, and a test top then left spacing faults at three pins.
+set bloat 1
+if {[info exists ::env(VIEW_BLOAT)]} {
+  set bloat $::env(VIEW_BLOAT)
+}
+write_abstract_lef -bloat_factor $bloat $::env(VIEW_LEF)
 
 # netlist without physical-only cells
 set physical {}

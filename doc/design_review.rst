@@ -200,7 +200,7 @@ rebuilt.
      - Already built so: the live ``rpt_tready`` enables only the output
        and skid flops at the pins, and the merge sees only the skid
        entry's registered state.
-     - Run ``handshake`` (four ready patterns, every beat compared in
+     - Bench test ``handshake`` (four ready patterns, every beat compared in
        order) and the stream stability assertions.
    * - R21
      - ``link_ready`` registered and falling at 15 entries. With pops
@@ -211,7 +211,7 @@ rebuilt.
      - Already built so: the ready flop counts the beat in the capture
        flop as used, so at most one beat follows its fall and the FIFO
        holds at most 16.
-     - Run ``backlog`` (consumer stopped, reads ahead of records at full
+     - Bench test ``backlog`` (consumer stopped, reads ahead of records at full
        link rate), with the FIFO's overflow assertion.
    * - R22
      - A record dropped at a full slice queue after it was issued leaves
@@ -222,7 +222,7 @@ rebuilt.
        slice's credit. A record finds the table full and is dropped before
        it is issued, and the eight-entry queue can never overflow, which
        the slice asserts.
-     - Run ``slice_drop`` (queue drops at full rate, then the dropped
+     - Bench test ``slice_drop`` (queue drops at full rate, then the dropped
        pages counted normally).
    * - R23
      - The plan did not say which epoch owns records still held or in the
@@ -233,7 +233,7 @@ rebuilt.
        accepted before the epoch end belong to that epoch. New records are
        freeze drops, and the walk starts only when the hold buffer, the
        crossbar, the queues and the engines are empty.
-     - Run ``epoch_edge`` (five, five and twelve records and then the
+     - Bench test ``epoch_edge`` (five, five and twelve records and then the
        epoch end, and a timer end with records held).
    * - R24
      - ``core_rst_n`` alone in mid-traffic forced ``link_ready`` low
@@ -256,4 +256,4 @@ rebuilt.
        empty in reset, and the write pointer is cleared in ``ing_clk``
        only after that reset has crossed over, so pops stop first.
      - Edge monitors on the FIFO's two reset pins in every run, with
-       resets at random phases in runs ``reset``.
+       resets at random phases in the ``reset`` runs.

@@ -9,9 +9,8 @@ Outline and keep-out
 --------------------
 
 The block is an L: a rectangle W wide and W/2 tall, less its northeast
-quarter. The outline is derived by the floorplan step from the
-synthesized scan netlist at 52% utilization, and it is W = 231.12 um and
-H = 115.56 um in the current layout. The notch (x above W/2 and y above
+quarter. The outline was fixed at RTL freeze from the synthesized netlist
+at 52% utilization over the L: W = 231.12 um and H = 115.56 um. The notch (x above W/2 and y above
 H/2) holds no cell, wire or grid of the block, and is left whole to the
 request scheduler.
 

@@ -129,3 +129,22 @@ since the planted-cell run catches the BIST that wrote only ones. The five
 survivors stand in ``signoff/pending``::
 
   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+Run 09
+------
+
+``make signoff`` on commit ``825d445`` (the same layout again, the mended
+macro model and the renewed record) ran the whole command and the
+project's own checks. The command took 37 minutes with ``-j 6``::
+
+  OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+  PASS  record       20 of 20 items passed
+  SIGNOFF OPEN hpt_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: SIGNOFF OPEN and every own check passed
+
+The own checks gave the figures of run 07 again (reset from X, scan shift
+through eight chains, the BIST clean and with a planted stuck bit, SLVT
+2.15%, IR map 1.04% on VDD and 1.13% on VSS with r = 0.952 and no hot
+spot). ``make views-check``, added after this run, passed on the same
+layout (155 pins routed, no marker), and ``make views-check-fault`` showed
+it refusing the abstract written with the default merging.

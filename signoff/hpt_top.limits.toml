@@ -6,15 +6,19 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-# 3% per rail at 1.25 times virus power; static drop is linear in current
-ir_drop_pct = 2.4
+# 3% per rail at 1.25 times virus power; static drop is linear in current.
+# The workload window draws 0.952 of the composed virus power (run 07), so
+# the drop at the window's power may be at most 3 / 1.25 * 0.952 = 2.28%.
+ir_drop_pct = 2.28
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# each SRAM counts 2.0 mW for IR analysis
+# each SRAM counts 2.0 mW for IR analysis. Sign-off adds this to the register
+# file's own Liberty power, about 4.9 mW at 900 MHz, so its IR check counts
+# each macro at about 6.9 mW and is the stricter of the two figures.
 macro_mw.fakeregfile_128x64 = 2.0
 
 # clocks: setup uncertainty 3% of each period, hold 8 ps
@@ -78,3 +82,10 @@ min = 880
 [[goal]]
 figure = "bench_capacity_per_kcycle"
 min = 990
+
+# outline frozen with the RTL: W = 231.12 um, H = 115.56 um, 52% over the L
+# (the bounding box, notch included, is 26,708.2 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 26707
+max = 26709

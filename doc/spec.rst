@@ -284,8 +284,34 @@ epoch every 2,000 core cycles. The power script composes the virus from
 its per-instance power (the slices' and crossbar's dynamic power scaled by
 9/8, plus the merge and stream power of a report window), and each macro
 counts 2.0 mW. With r the ratio of the window's power to the virus power,
-the IR limit at the window's power is 2.4 r %, because static drop is
-linear in current and the statement of work allows 3% at 1.25 times the
-virus. A hot spot is a 10 um tile whose drop at 1.25 times the composed
+the IR limit at the window's power is 3 / 1.25 x r %, because static drop
+is linear in current and the statement of work allows 3% at 1.25 times the
+virus. Run 07 measured r = 0.952, so the limit at the window's power is
+2.28%. A hot spot is a 10 um tile whose drop at 1.25 times the composed
 virus exceeds 2.7% on either rail. Each is cleared by local straps and
 vias or by spreading clock buffers, with the base grid left uniform.
+
+Two IR figures are quoted, and they count the register files differently:
+
+================================== ============================== ==============
+Figure                             Register file power            Limit
+================================== ============================== ==============
+sign-off command, window's power   Liberty power (about 4.9 mW at 2.28%
+                                   900 MHz) plus 2.0 mW, so about
+                                   6.9 mW each
+project's IR map, 1.25 x virus     2.0 mW each, as the statement  3%, hot spot
+                                   of work counts them            over 2.7%
+================================== ============================== ==============
+
+The sign-off command adds the specification's 2.0 mW to the register
+file's own Liberty power, whose internal power is a placeholder of the
+kit's. Its drop is therefore pessimistic on the macros, which draw about
+84 of its 98 mW. The project's map (``make ir-map``) counts each macro at
+the specification's 2.0 mW and scales the composed virus by 1.25, so it is
+the figure that the statement of work defines. Both must pass.
+
+The BIST clock is stopped while the BIST is idle. Its clock gate opens on
+a start, while a run is active, in the cycle of the done flag and during
+reset, and at no other time, because the sequencer's flops hold their
+values between runs and an open gate would cost clock power under the
+virus.

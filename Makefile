@@ -20,7 +20,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route eco final picture picture-routed doc-picture reports timing check-floorplan check-floorplan-fault bumps-shifted FORCE
+.PHONY: synth floorplan place cts grt route eco final picture picture-routed doc-picture doc-pins reports timing check-floorplan check-floorplan-fault bumps-shifted FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -150,6 +150,11 @@ doc-picture: $(FINAL_DIR)/hpt_top.def flow/picture.tcl
 	@mkdir -p doc/pictures
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/pictures/hpt_top.png) PICTURE_WIDTH=640 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/doc-picture.log 2>&1
+
+# The pin table of the integration notes is generated from the final layout
+# and committed.
+doc-pins: $(FINAL_DIR)/hpt_top.def flow/pin_table.py
+	python3 flow/pin_table.py $< doc/pins.rst --pins 155
 
 $(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl constraints/hpt_top.func.sdc
 	PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/timing.tcl > $@ 2>&1

@@ -159,8 +159,11 @@ doc-pins: $(FINAL_DIR)/hpt_top.def flow/pin_table.py
 $(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl constraints/hpt_top.func.sdc
 	PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/timing.tcl > $@ 2>&1
 
-# floorplan and scan checks
-check-floorplan: $(BUILD)/placed.odb
+# floorplan and scan checks, on the placed layout unless told otherwise
+# (make signoff runs them on the final one)
+FLOORPLAN_CHECK_ODB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(FLOORPLAN_CHECK_ODB)
 	FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
 
 # The bump check must fail with the VSS pads moved half a pitch north, where
@@ -593,7 +596,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := $(BUILD)/signoff/hpt_top
 FINAL_NETLIST := $(CHECKS)/final.v
 FINAL_DEF := $(FINAL_DIR)/hpt_top.def
-OWN_CHECKS = check-floorplan \
+OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "check-reset-x RESET_X_NETLIST=$(FINAL_NETLIST)" \
   "check-scan SCAN_NETLIST=$(FINAL_NETLIST)" \
   "check-bist BIST_NETLIST=$(FINAL_NETLIST)" \

@@ -255,7 +255,7 @@ $(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(BUILD)/final.odb $(VIEWS)/hp
 # netlists are variables, so a check can be pointed at the routed one:
 #   make check-bist BIST_NETLIST=path/to/hpt_top.v
 
-.PHONY: check-reset-x check-scan check-bist check-reset-x-fault check-scan-fault check-bist-fault
+.PHONY: check-reset-x check-scan check-bist check-reset-x-fault check-scan-fault check-bist-fault check-bist-idle check-bist-idle-fault
 
 CHECKS := $(BUILD)/checks
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -582,6 +582,35 @@ check-vt-fault: $(VT_DESIGN)
 	@if python3 flow/vt_share.py --limit 0 $(VT_DESIGN); then echo "$@ FAIL: the check passed"; exit 1; fi
 	@echo "$@ PASS: the check refused it"
 
+# BIST clock stopped while the BIST is idle, read from the activity of the
+# workload's update window on the netlist of POWER_DEF
+BIST_GATE := u_mbist.u_gate.u_icg
+
+check-bist-idle: $(POWER)/update.vcd $(POWER)/netlist.v flow/gated_clock_activity.py
+	@python3 flow/gated_clock_activity.py --netlist $(POWER)/netlist.v --vcd $(POWER)/update.vcd \
+	  --gate $(BIST_GATE) --label $@
+
+# The check must refuse the same window simulated with the BIST clock gate's
+# enable tied high.
+check-bist-idle-fault: $(POWER)/netlist.v $(POWER)/update.f flow/gated_clock_activity.py
+	@rm -rf $(CHECKS)/bist_idle_fault && mkdir -p $(CHECKS)/bist_idle_fault
+	@sed -E 's/^( ICGx1_ASAP7_75t_R \\$(BIST_GATE)  \(\.ENA\()[^)]*\)/\11'"'"'b1)/' $(POWER)/netlist.v \
+	  > $(CHECKS)/bist_idle_fault/netlist.v
+	@! cmp -s $(POWER)/netlist.v $(CHECKS)/bist_idle_fault/netlist.v || { echo "$@ FAIL: the gate was not changed"; exit 1; }
+	@sed 's|^$(POWER)/netlist.v$$|$(CHECKS)/bist_idle_fault/netlist.v|' $(POWER)/update.f > $(CHECKS)/bist_idle_fault/update.f
+	@$(CHECK_SIM_NETLIST) -f $(CHECKS)/bist_idle_fault/update.f --top hpt_tb +test=workload +window=update \
+	  +dump=$(CHECKS)/bist_idle_fault/update.vcd > $(CHECKS)/bist_idle_fault/sim.log 2>&1 || \
+	  { echo "$@ FAIL: the window did not simulate, see $(CHECKS)/bist_idle_fault/sim.log"; exit 1; }
+	@if python3 flow/gated_clock_activity.py --netlist $(CHECKS)/bist_idle_fault/netlist.v \
+	    --vcd $(CHECKS)/bist_idle_fault/update.vcd --gate $(BIST_GATE) --label check-bist-idle > $(CHECKS)/bist_idle_fault/check.log; then \
+	  echo "$@ FAIL: the check passed"; exit 1; \
+	elif ! grep -q "^check-bist-idle FAIL: [1-9][0-9]* rising edges" $(CHECKS)/bist_idle_fault/check.log; then \
+	  echo "$@ FAIL: the check failed without counting edges, see $(CHECKS)/bist_idle_fault/check.log"; exit 1; \
+	fi
+	@cat $(CHECKS)/bist_idle_fault/check.log
+	@rm -f $(CHECKS)/bist_idle_fault/update.vcd
+	@echo "$@ PASS: the check refused it"
+
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # make signoff builds the layout from whatever build/ holds (everything, in a
@@ -602,6 +631,7 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "check-bist BIST_NETLIST=$(FINAL_NETLIST)" \
   "check-vt VT_DESIGN=$(FINAL_DEF)" \
   "ir-map POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
+  "check-bist-idle POWER_DEF=$(FINAL_DEF)" \
   views-check
 
 $(FINAL_NETLIST): $(BUILD)/final.odb

@@ -159,11 +159,66 @@ doc-pins: $(FINAL_DIR)/hpt_top.def flow/pin_table.py
 $(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl constraints/hpt_top.func.sdc
 	PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/timing.tcl > $@ 2>&1
 
+<<<<<<< HEAD
 # floorplan and scan checks, on the placed layout unless told otherwise
 # (make signoff runs them on the final one)
 FLOORPLAN_CHECK_ODB ?= $(BUILD)/placed.odb
 
 check-floorplan: $(FLOORPLAN_CHECK_ODB)
+=======
+# crossbar under the inside corner
+# Tracks of the global route and routed wire in the band under the corner,
+# the crossbar's slack at SS with the sign-off run's parasitics, and its
+# nets against the local VDD mesh. The report reads the current build and
+# fails when a figure cannot be read. A shortage is printed as a finding.
+.PHONY: crossbar-report crossbar-report-fault
+
+CROSSBAR ?= $(BUILD)/crossbar
+CROSSBAR_GRT_ODB ?= $(BUILD)/grt.odb
+CROSSBAR_FINAL_ODB ?= $(BUILD)/final.odb
+CROSSBAR_SPEF ?= $(BUILD)/signoff/hpt_top/parasitics/SS.spef
+
+# $(call crossbar_run,STAGE,ODB) runs one session of the report
+crossbar_run = CROSSBAR_STAGE=$(1) CROSSBAR_ODB=$(2) CROSSBAR_SPEF=$(CROSSBAR_SPEF) CROSSBAR_DIR=$(abspath $(CROSSBAR)) \
+    $(PLACE_ROUTE) -exit flow/crossbar_report.tcl > $(CROSSBAR)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] || ! grep -qx 'crossbar-report done $(1)' $(CROSSBAR)/$(1).log; then \
+    grep -q '^crossbar-report FAIL' $(CROSSBAR)/$(1).log || tail -3 $(CROSSBAR)/$(1).log; \
+    echo "crossbar-report FAIL: the $(1) session stopped with exit $$status, see $(CROSSBAR)/$(1).log" >> $(CROSSBAR)/$(1).log; \
+    failed=1; \
+  fi
+
+# Both sessions print the band and the nets, which are shown once.
+crossbar-report:
+	@rm -rf $(CROSSBAR) && mkdir -p $(CROSSBAR)
+	@failed=0; \
+	$(call crossbar_run,global,$(CROSSBAR_GRT_ODB)); \
+	$(call crossbar_run,routed,$(CROSSBAR_FINAL_ODB)); \
+	cat $(CROSSBAR)/global.log $(CROSSBAR)/routed.log | grep '^crossbar' | grep -v '^crossbar-report done' | awk '!seen[$$0]++'; \
+	[ $$failed -eq 0 ] || exit 1; \
+	echo "crossbar-report: every figure read, $$(cat $(CROSSBAR)/*.log | grep -c '^crossbar finding') findings"
+
+# The report must refuse the clock tree's database, which has no global
+# route, and parasitics that stop after the block's first 2,000 nets.
+# $(call crossbar_refused,NAME,VARIABLE,PATTERN)
+crossbar_refused = log=$(BUILD)/fault/crossbar/$(1).log; \
+  if $(MAKE) --no-print-directory crossbar-report CROSSBAR=$(BUILD)/fault/crossbar/$(1) $(2) > $$log 2>&1; then \
+    echo "crossbar-report-fault FAIL: the report passed with $(2), see $$log"; exit 1; \
+  elif ! grep -q '^crossbar-report FAIL: .*$(3)' $$log; then \
+    echo "crossbar-report-fault FAIL: the report failed without '$(3)', see $$log"; exit 1; \
+  fi; \
+  grep -h '^crossbar-report FAIL: .*$(3)' $$log
+
+crossbar-report-fault:
+	@rm -rf $(BUILD)/fault/crossbar && mkdir -p $(BUILD)/fault/crossbar
+	@test -f $(CROSSBAR_SPEF) || { echo "$@ FAIL: $(CROSSBAR_SPEF) is missing"; exit 1; }
+	@awk '/^\*D_NET/ { nets++ } nets <= 2000' $(CROSSBAR_SPEF) > $(BUILD)/fault/crossbar/cut.spef
+	@$(call crossbar_refused,no_route,CROSSBAR_GRT_ODB=$(BUILD)/cts.odb,no global route in)
+	@$(call crossbar_refused,cut_spef,CROSSBAR_SPEF=$(BUILD)/fault/crossbar/cut.spef,crossbar nets have no parasitics)
+	@echo "$@ PASS: the report refused both"
+
+# floorplan and scan checks
+check-floorplan: $(BUILD)/placed.odb
+>>>>>>> wt-xbar
 	FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
 
 # The bump check must fail with the VSS pads moved half a pitch north, where
@@ -632,6 +687,7 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "check-vt VT_DESIGN=$(FINAL_DEF)" \
   "ir-map POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
   "check-bist-idle POWER_DEF=$(FINAL_DEF)" \
+  crossbar-report \
   views-check
 
 $(FINAL_NETLIST): $(BUILD)/final.odb

@@ -159,13 +159,6 @@ doc-pins: $(FINAL_DIR)/hpt_top.def flow/pin_table.py
 $(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl constraints/hpt_top.func.sdc
 	PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/timing.tcl > $@ 2>&1
 
-<<<<<<< HEAD
-# floorplan and scan checks, on the placed layout unless told otherwise
-# (make signoff runs them on the final one)
-FLOORPLAN_CHECK_ODB ?= $(BUILD)/placed.odb
-
-check-floorplan: $(FLOORPLAN_CHECK_ODB)
-=======
 # crossbar under the inside corner
 # Tracks of the global route and routed wire in the band under the corner,
 # the crossbar's slack at SS with the sign-off run's parasitics, and its
@@ -216,9 +209,11 @@ crossbar-report-fault:
 	@$(call crossbar_refused,cut_spef,CROSSBAR_SPEF=$(BUILD)/fault/crossbar/cut.spef,crossbar nets have no parasitics)
 	@echo "$@ PASS: the report refused both"
 
-# floorplan and scan checks
-check-floorplan: $(BUILD)/placed.odb
->>>>>>> wt-xbar
+# floorplan and scan checks, on the placed layout unless told otherwise
+# (make signoff runs them on the final one)
+FLOORPLAN_CHECK_ODB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(FLOORPLAN_CHECK_ODB)
 	FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
 
 # The bump check must fail with the VSS pads moved half a pitch north, where

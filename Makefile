@@ -230,19 +230,23 @@ check-floorplan-fault: $(BUILD)/placed.odb
 # ---------------------------------------------------------------------------
 # Hand-off views
 # make views writes what the controller's top level reads of the final block
-# into build/views: layout, abstract and netlist, a Liberty model and SPEF
-# for each corner, and the constraints of each mode.
+# into build/views: layout, abstract and netlist, SPEF for each corner, a
+# Liberty model for each mode and corner, and the constraints of each mode.
 
-.PHONY: views views-layout views-timing views-sdc views-check views-check-fault
+.PHONY: views views-layout views-timing views-sdc views-check views-check-fault \
+  views-timing-check views-timing-check-fault
 
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_top.$(corner).spef)
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode).,$(VIEW_CORNERS)))
+VIEW_MODELS := $(foreach case,$(VIEW_CASES),$(VIEWS)/hpt_top.$(case).lib)
 
 views: views-layout views-timing views-sdc
 views-layout: $(addprefix $(VIEWS)/hpt_top.,gds def lef v)
-views-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_top.$(corner).lib $(VIEWS)/hpt_top.$(corner).spef)
+views-timing: $(VIEW_MODELS) $(VIEW_SPEFS)
 views-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/hpt_top.$(mode).sdc)
 
 # $(call view_log,LOG) shows the tail of a failed session's log
@@ -281,23 +285,98 @@ views-check-fault: $(BUILD)/final.odb flow/views_layout.tcl flow/views_check.tcl
 	@grep -h "^views-check:" $(BUILD)/fault/views/check.log
 	@echo "$@ PASS: the check refused it"
 
-# The models are timed without the ports' driving cell, whose delay a model
-# writer can count into every arc. The top level drives the ports itself.
-$(VIEW_WORK)/hpt_top.func.sdc: constraints/hpt_top.func.sdc
+# Liberty and SPEF
+# The model writer has known limits. With both corners loaded it can give
+# the fast model the slow clock-to-output, so each model is written in a
+# session of its own with one corner's Liberty. It can also count the ports'
+# driving cell into every arc, so the models are written from each mode's
+# constraints with set_driving_cell taken out, and the top level drives the
+# ports itself. It relates the arcs of a clock to that clock's first pin,
+# which flow/views_timing.tcl mends for the shift clock.
+$(VIEW_WORK)/hpt_top.%.sdc: constraints/hpt_top.%.sdc
 	@mkdir -p $(@D)
 	sed -E '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@ || { rm $@; false; }
 
-# Liberty and SPEF, one session for each corner
-$(VIEWS)/hpt_top.%.lib $(VIEWS)/hpt_top.%.spef: $(BUILD)/final.odb $(VIEW_WORK)/hpt_top.func.sdc flow/views_timing.tcl
-	VIEW_CORNER=$* VIEW_ODB=$< VIEW_SDC=$(VIEW_WORK)/hpt_top.func.sdc \
-	  VIEW_SPEF=$(VIEWS)/hpt_top.$*.spef VIEW_LIBERTY=$(VIEWS)/hpt_top.$*.lib \
+$(VIEWS)/hpt_top.%.spef: $(BUILD)/final.odb flow/views_parasitics.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEW_ODB=$< VIEW_SPEF=$@ \
+	  $(PLACE_ROUTE) -exit flow/views_parasitics.tcl > $(VIEW_WORK)/$*.spef.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.spef.log)
+
+# $* is MODE.CORNER
+view_mode = $(word 1,$(subst ., ,$*))
+view_corner = $(word 2,$(subst ., ,$*))
+
+$(VIEWS)/hpt_top.%.lib: $(BUILD)/final.odb $(VIEW_SPEFS) $(addprefix $(VIEW_WORK)/hpt_top.,$(addsuffix .sdc,$(VIEW_MODES))) flow/views_timing.tcl
+	VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_ODB=$< VIEW_SPEF=$(VIEWS)/hpt_top.$(view_corner).spef \
+	  VIEW_SDC=$(VIEW_WORK)/hpt_top.$(view_mode).sdc VIEW_LIBERTY=$@ \
 	  $(PLACE_ROUTE) -exit flow/views_timing.tcl > $(VIEW_WORK)/$*.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.log)
 
 # constraints of each mode, as read on the routed block
 $(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(BUILD)/final.odb $(VIEWS)/hpt_top.slow.spef flow/views_sdc.tcl
 	VIEW_MODE_SDC=$< VIEW_ODB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/hpt_top.slow.spef VIEW_SDC=$@ \
 	  $(PLACE_ROUTE) -exit flow/views_sdc.tcl > $(VIEW_WORK)/$*.sdc.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.sdc.log)
+
+# models against flat timing
+# A test top level puts a register of the controller's side on every pin of
+# the block, and is timed in each mode and corner twice: with the block's
+# model, and flat from its netlist and SPEF. Each pin's worst setup and hold
+# slack at the top registers must agree within VIEW_TOLERANCE (ps), and a pin
+# timed on one side only fails. On the run 09 layout the largest difference
+# was 3.3 ps, at core_rst_n. Its port net alone has 2.7 ps of wire delay at
+# SS in the block's own timing, which the flat timing leaves out because the
+# net's driver lies at the top.
+VIEW_TOLERANCE := 5
+VIEW_TIMEOUT := 600
+VIEW_TOP := tests/cases/abstract_top
+VIEW_TIMING_FILES := $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/hpt_top.v $(VIEW_TOP).v $(VIEW_TOP).func.sdc $(VIEW_TOP).shift.sdc \
+  flow/views_timing_check.tcl flow/views_timing_compare.py
+
+# $(call view_timing,MODEL DIR,WORK DIR) prints one line for each fault and
+# fails if it finds any.
+view_timing = rm -rf $(2) && mkdir -p $(2); failed=0; \
+  for case in $(VIEW_CASES); do \
+    mode=$${case%.*}; corner=$${case\#*.}; \
+    VIEW_CORNER=$$corner VIEW_TOP=$(VIEW_TOP).v VIEW_TOP_SDC=$(VIEW_TOP).$$mode.sdc \
+      VIEW_MODEL=$(1)/hpt_top.$$case.lib VIEW_SLACKS=$(2)/$$case.abstract.txt \
+      timeout $(VIEW_TIMEOUT) $(PLACE_ROUTE) -exit flow/views_timing_check.tcl > $(2)/$$case.abstract.log 2>&1 || \
+      { echo "views-timing-check FAIL: $$mode $$corner: the timing with the model stopped, see $(2)/$$case.abstract.log"; \
+        failed=1; continue; }; \
+    VIEW_CORNER=$$corner VIEW_TOP=$(VIEW_TOP).v VIEW_TOP_SDC=$(VIEW_TOP).$$mode.sdc \
+      VIEW_NETLIST=$(VIEWS)/hpt_top.v VIEW_SPEF=$(VIEWS)/hpt_top.$$corner.spef VIEW_SLACKS=$(2)/$$case.flat.txt \
+      timeout $(VIEW_TIMEOUT) $(PLACE_ROUTE) -exit flow/views_timing_check.tcl > $(2)/$$case.flat.log 2>&1 || \
+      { echo "views-timing-check FAIL: $$mode $$corner: the flat timing stopped, see $(2)/$$case.flat.log"; \
+        failed=1; continue; }; \
+    python3 flow/views_timing_compare.py "$$mode $$corner" $(VIEW_TOLERANCE) \
+      $(2)/$$case.abstract.txt $(2)/$$case.flat.txt || failed=1; \
+  done; \
+  if [ $$failed -eq 0 ]; then \
+    echo "views-timing-check PASS: every pin within $(VIEW_TOLERANCE) ps in $(words $(VIEW_CASES)) modes and corners"; \
+  else \
+    echo "views-timing-check FAIL: see $(2)"; false; \
+  fi
+
+views-timing-check: $(VIEW_TIMING_FILES)
+	@$(call view_timing,$(VIEWS),$(VIEW_WORK)/timing)
+
+# The check must refuse a fast functional model whose hold arc at link_valid
+# is 20 ps short, and a slow shift model without the setup arc of scan_in[3].
+VIEW_FAULT := $(BUILD)/fault/views-timing
+views-timing-check-fault: $(VIEW_TIMING_FILES) flow/views_model_fault.py
+	@rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)/models
+	@cp $(VIEW_MODELS) $(VIEW_FAULT)/models/
+	@python3 flow/views_model_fault.py move link_valid hold_rising -20 \
+	  $(VIEWS)/hpt_top.func.fast.lib $(VIEW_FAULT)/models/hpt_top.func.fast.lib
+	@python3 flow/views_model_fault.py remove 'scan_in[3]' setup_rising \
+	  $(VIEWS)/hpt_top.shift.slow.lib $(VIEW_FAULT)/models/hpt_top.shift.slow.lib
+	@if ($(call view_timing,$(VIEW_FAULT)/models,$(VIEW_FAULT)/check)) > $(VIEW_FAULT)/check.log 2>&1; then \
+	  echo "$@ FAIL: the check passed"; exit 1; \
+	fi
+	@grep -h "FAIL: func fast: link_valid hold slack" $(VIEW_FAULT)/check.log || \
+	  { echo "$@ FAIL: the moved arc was not found, see $(VIEW_FAULT)/check.log"; exit 1; }
+	@grep -h "FAIL: shift slow: scan_in\[3\] setup is timed flat" $(VIEW_FAULT)/check.log || \
+	  { echo "$@ FAIL: the removed arc was not found, see $(VIEW_FAULT)/check.log"; exit 1; }
+	@echo "$@ PASS: the check refused both models"
 
 # ---------------------------------------------------------------------------
 # Verification checks
@@ -683,7 +762,8 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "ir-map POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
   "check-bist-idle POWER_DEF=$(FINAL_DEF)" \
   crossbar-report \
-  views-check
+  views-check \
+  views-timing-check
 
 $(FINAL_NETLIST): $(BUILD)/final.odb
 	@mkdir -p $(@D)

@@ -1,4 +1,4 @@
-# Timing abstract and parasitics of the final block at one corner
+# Timing model of the final block at one corner in one mode
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -18,32 +18,35 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $::env(VIEW_ODB)
-
-# routed parasitics
-# ASAP7's rules hold one model, so both corners' files come out alike.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 # constraints without the driving cell
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# one clock for each clock pin
+# The model writer relates every arc of a clock to that clock's first pin.
+# In shift the tester's clock enters at both pins, and chain 0, which runs
+# on the ing_clk tree, came out about 80 ps off at SS. Each pin gets a clock
+# of its own here, with the same edges, so that each arc names its own pin.
+foreach clock [all_clocks] {
+  set pins [get_property $clock sources]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set name [get_name $clock]
+  set period [get_property $clock period]
+  set waveform [lmap edge [$clock waveform] {sta::time_sta_ui $edge}]
+  delete_clock $clock
+  foreach pin $pins {
+    create_clock -name ${name}_[get_full_name $pin] -period $period -waveform $waveform $pin
+  }
+  puts "clock $name split over [llength $pins] pins"
+}
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name hpt_top_$corner $::env(VIEW_LIBERTY)
+write_timing_model -library_name hpt_top_$::env(VIEW_MODE)_$corner $::env(VIEW_LIBERTY)
 
-# figures to compare with the model
 puts "\n== worst slack"
 report_worst_slack -max
 report_worst_slack -min
-puts "\n== link inputs"
-report_checks -path_delay max -from [get_ports {link_data[*]}] -format end -group_path_count 3
-report_checks -path_delay min -from [get_ports {link_data[*]}] -format end -group_path_count 3
-report_checks -path_delay max -from [get_ports {link_data[0]}]
-report_checks -path_delay min -from [get_ports {link_data[0]}]
-puts "\n== report stream outputs"
-report_checks -path_delay max -to [get_ports {rpt_tdata[*]}] -format end -group_path_count 3
-report_checks -path_delay min -to [get_ports {rpt_tdata[*]}] -format end -group_path_count 3
-report_checks -path_delay max -to [get_ports {rpt_tdata[0]}]
-report_checks -path_delay min -to [get_ports {rpt_tdata[0]}]

@@ -638,7 +638,8 @@ ci-equivalence-fault: $(CI_EQUIV)/passed
 # POWER_UPDATE can name another table of the update window, such as the
 # sign-off run's power/instances.tsv. Units still come from our own table.
 
-.PHONY: power-virus ir-map ir-map-one-bump check-vt check-vt-fault
+.PHONY: power-virus ir-map ir-map-one-bump ir-map-final ir-map-base ir-map-base-fault ir-hot-spots \
+  ir-pictures ir-pictures-base check-vt check-vt-fault
 
 POWER := $(BUILD)/power
 POWER_DEF ?= $(BUILD)/placed.def
@@ -682,13 +683,14 @@ $(POWER)/virus.txt: $(POWER_UPDATE) $(POWER_REPORT) $(POWER)/update.tsv flow/pow
 	  --out $@ --instances $(POWER)/virus.tsv
 
 # IR drop of both rails at IR_SCALE times the virus
-# $(call ir_map,DIR,BUMPS) runs the analysis and the map, with BUMPS pads a
-# rail if given
+# $(call ir_map,DIR,BUMPS,DEF,LABEL) runs the analysis and the map, with BUMPS
+# pads a rail if given, on DEF instead of POWER_DEF if given
 ir_map = mkdir -p $(1) && \
-  { $(power_env) IR_DIR=$(abspath $(1)) IR_POWER=$(abspath $(POWER)/virus.tsv) IR_COLUMN=virus_w IR_SCALE=$(IR_SCALE) \
-    IR_BUMPS=$(2) $(power_tool) flow/ir_map.tcl > $(1)/ir_map.log 2>&1 || $(call power_log,$(1)/ir_map.log); } && \
+  { $(power_env) $(if $(3),POWER_DEF=$(abspath $(3))) IR_DIR=$(abspath $(1)) IR_POWER=$(abspath $(POWER)/virus.tsv) \
+    IR_COLUMN=virus_w IR_SCALE=$(IR_SCALE) IR_BUMPS=$(2) \
+    $(power_tool) flow/ir_map.tcl > $(1)/ir_map.log 2>&1 || $(call power_log,$(1)/ir_map.log); } && \
   python3 flow/ir_map.py --dir $(1) --log $(1)/ir_map.log --limit $(IR_LIMIT_PCT) --hot $(IR_HOT_PCT) \
-    --scale $(IR_SCALE) --virus $(POWER)/virus.txt
+    --scale $(IR_SCALE) --virus $(POWER)/virus.txt --label "$(or $(4),$(IR_SCALE) X VIRUS WORST)"
 
 ir-map: $(POWER)/virus.txt
 	@$(call ir_map,$(POWER)/ir)
@@ -701,6 +703,72 @@ ir-map-one-bump: $(POWER)/virus.txt
 	fi
 	@grep -E "^  (VDD|VSS): worst|ir-map FAIL" $(POWER)/ir_one_bump/map.txt
 	@echo "$@ PASS: the map refused one bump a rail"
+
+# maps of the final layout, with its local fixes and on its base grid alone
+# The base layout is the final one with its supply wiring rebuilt by pdn.tcl
+# and bumps.tcl alone. The script refuses a rebuild that is not wholly part
+# of the final layout, and lists the shapes that the rebuild leaves out.
+IR_DEF ?= $(FINAL_DIR)/hpt_top.def
+IR_BASE := $(POWER)/base
+IR_PICTURES := doc/pictures
+
+$(IR_BASE)/hpt_top.def: $(IR_DEF) flow/ir_base_grid.tcl flow/power_setup.tcl flow/pdn.tcl flow/bumps.tcl
+	@mkdir -p $(@D)
+	@POWER_DEF=$(abspath $<) IR_BASE_DEF=$(abspath $@) IR_BASE_REMOVED=$(abspath $(@D)/removed.csv) \
+	  $(power_tool) flow/ir_base_grid.tcl > $@.log 2>&1 || { grep "^Base grid" $@.log; $(call power_log,$@.log); }
+	@grep "^Base grid" $@.log
+
+# The power table is that of the layout mapped, unless POWER_DEF names another.
+ir-map-final ir-map-base ir-hot-spots ir-pictures ir-pictures-base: POWER_DEF = $(IR_DEF)
+
+$(POWER)/ir_final/map.txt: IR_MAP_DEF = $(IR_DEF)
+$(POWER)/ir_final/map.txt: IR_MAP_LABEL = $(IR_SCALE) X VIRUS WORST
+$(POWER)/ir_base/map.txt: IR_MAP_DEF = $(IR_BASE)/hpt_top.def
+$(POWER)/ir_base/map.txt: IR_MAP_LABEL = BASE GRID WORST
+$(POWER)/ir_final/map.txt: $(IR_DEF)
+$(POWER)/ir_base/map.txt: $(IR_BASE)/hpt_top.def
+$(POWER)/ir_final/map.txt $(POWER)/ir_base/map.txt: $(POWER)/virus.txt flow/ir_map.tcl flow/ir_map.py flow/power_setup.tcl
+	@mkdir -p $(@D) && rm -f $@
+	@($(call ir_map,$(@D),,$(IR_MAP_DEF),$(IR_MAP_LABEL))) > $(@D)/map.new; status=$$?; cat $(@D)/map.new; \
+	  [ $$status -eq 0 ] && mv $(@D)/map.new $@
+
+ir-map-final: $(POWER)/ir_final/map.txt
+ir-map-base: $(POWER)/ir_base/map.txt
+
+# every tile over IR_HOT_PCT before or after the fixes, or the worst ones
+ir-hot-spots: $(POWER)/ir_final/map.txt $(POWER)/ir_base/map.txt
+	@python3 flow/ir_map.py --dir $(POWER)/ir_final --log $(POWER)/ir_final/ir_map.log --limit $(IR_LIMIT_PCT) \
+	  --hot $(IR_HOT_PCT) --scale $(IR_SCALE) --label "$(IR_SCALE) X VIRUS WORST" --units $(POWER)/virus.tsv \
+	  --before $(POWER)/ir_base --fixes $(IR_BASE)/removed.csv --table $(POWER)/ir_hot_spots.csv \
+	  > $(POWER)/ir_hot_spots.txt; status=$$?; sed -n '/^Hot spots/,$$p' $(POWER)/ir_hot_spots.txt; \
+	  grep "ir-map FAIL" $(POWER)/ir_hot_spots.txt; exit $$status
+
+# The pictures in doc/pictures are made here and committed.
+ir-pictures: $(POWER)/ir_final/map.txt
+	@mkdir -p $(IR_PICTURES)
+	cp $(POWER)/ir_final/VDD.png $(IR_PICTURES)/ir_vdd.png
+	cp $(POWER)/ir_final/VSS.png $(IR_PICTURES)/ir_vss.png
+
+ir-pictures-base: $(POWER)/ir_base/map.txt
+	@mkdir -p $(IR_PICTURES)
+	cp $(POWER)/ir_base/VDD.png $(IR_PICTURES)/ir_vdd_base.png
+	cp $(POWER)/ir_base/VSS.png $(IR_PICTURES)/ir_vss_base.png
+
+# The base grid must be refused when the final layout lacks one of its M8
+# straps, as it would after pdn.tcl changed without a new layout.
+ir-map-base-fault: $(IR_DEF)
+	@mkdir -p $(POWER)/base_fault
+	@awk '/^SPECIALNETS/ { grid = 1 } grid && !done && / NEW M8 2000 \+ SHAPE STRIPE / { done = 1; next } { print }' \
+	  $< > $(POWER)/base_fault/final.def
+	@! cmp -s $< $(POWER)/base_fault/final.def || { echo "$@ FAIL: no M8 strap to take out"; exit 1; }
+	@if POWER_DEF=$(abspath $(POWER)/base_fault/final.def) IR_BASE_DEF=$(abspath $(POWER)/base_fault/hpt_top.def) \
+	  IR_BASE_REMOVED=$(abspath $(POWER)/base_fault/removed.csv) \
+	  $(power_tool) flow/ir_base_grid.tcl > $(POWER)/base_fault/log 2>&1; then \
+	  echo "$@ FAIL: the base grid was taken from a layout that lacks one of its straps"; exit 1; \
+	fi
+	@grep -m1 "^Base grid: .* not in the final layout" $(POWER)/base_fault/log || \
+	  { tail -3 $(POWER)/base_fault/log; echo "$@ FAIL: the script failed for another reason"; exit 1; }
+	@echo "$@ PASS: the base grid refused a final layout without one of its straps"
 
 # SLVT share of the standard cells
 check-vt: $(VT_DESIGN)
@@ -759,7 +827,9 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "check-scan SCAN_NETLIST=$(FINAL_NETLIST)" \
   "check-bist BIST_NETLIST=$(FINAL_NETLIST)" \
   "check-vt VT_DESIGN=$(FINAL_DEF)" \
-  "ir-map POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
+  "ir-map-final POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
+  "ir-map-base POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
+  "ir-hot-spots POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \
   "check-bist-idle POWER_DEF=$(FINAL_DEF)" \
   crossbar-report \
   views-check \

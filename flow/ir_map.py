@@ -12,6 +12,8 @@ import zlib
 import numpy as np
 
 RAILS = ("VDD", "VSS")
+CLASSES = ("macro", "clock", "logic")
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 
 class MapError(Exception):
@@ -49,20 +51,202 @@ def read_csv(path):
 
 def read_layout(path):
     die = None
+    outline = None
     bumps = []
+    pins = []
     try:
         with open(path) as stream:
             for line in stream:
                 fields = line.split()
-                if fields and fields[0] == "die":
-                    die = [float(value) for value in fields[1:5]]
-                elif fields and fields[0] == "bump":
-                    bumps.append((fields[1], *[float(value) for value in fields[2:5]]))
+                if not fields:
+                    continue
+                try:
+                    if fields[0] == "die":
+                        die = [float(value) for value in fields[1:5]]
+                    elif fields[0] == "outline":
+                        values = [float(value) for value in fields[1:]]
+                        outline = list(zip(values[0::2], values[1::2]))
+                    elif fields[0] == "bump":
+                        bumps.append((fields[1], *[float(value) for value in fields[2:5]]))
+                    elif fields[0] == "pin":
+                        pins.append((fields[1], *[float(value) for value in fields[2:6]]))
+                    else:
+                        raise ValueError
+                except ValueError:
+                    raise MapError(f"{path} does not parse at '{line.strip()}'")
     except OSError as error:
         raise MapError(str(error))
-    if die is None:
-        raise MapError(f"no die area in {path}")
-    return die, bumps
+    if die is None or outline is None or len(outline) < 4:
+        raise MapError(f"no die area or outline in {path}")
+    return die, outline, bumps, pins
+
+
+def read_units(path):
+    """Unit of each instance, from a per-instance power table, names without escapes."""
+    try:
+        with open(path) as stream:
+            rows = [line.split("\t") for line in stream.read().splitlines() if line and not line.startswith("#")]
+    except OSError as error:
+        raise MapError(str(error))
+    if len(rows) < 2 or "instance" not in rows[0] or "unit" not in rows[0]:
+        raise MapError(f"{path} has no instance and unit columns")
+    name, unit = rows[0].index("instance"), rows[0].index("unit")
+    return {row[name]: row[unit] for row in rows[1:]}
+
+
+def inside_polygon(x, y, polygon):
+    """Even-odd test for arrays of points against a rectilinear outline."""
+    inside = np.zeros(np.broadcast(x, y).shape, dtype=bool)
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        if x0 == x1 and y0 != y1:
+            crosses = (x < x0) & (y >= min(y0, y1)) & (y < max(y0, y1))
+            inside ^= crosses
+    return inside
+
+
+class Map:
+    """The tiles of one analysis folder: drop of each rail, power and cells of each tile."""
+
+    def __init__(self, folder, log, tile, supply, units=None):
+        self.folder = folder
+        self.tile = tile
+        self.worst = worst_from_log(log)
+        self.die, self.outline, self.bumps, self.pins = read_layout(f"{folder}/layout.txt")
+        instances = read_csv(f"{folder}/instances.csv")
+        voltages = {rail: read_csv(f"{folder}/{rail}.voltage.csv") for rail in RAILS}
+
+        self.columns = math.ceil((self.die[2] - self.die[0]) / tile - 1e-9)
+        self.rows = math.ceil((self.die[3] - self.die[1]) / tile - 1e-9)
+        shape = (self.rows, self.columns)
+
+        # cells, macros and power of each tile
+        # A macro's power is shared among the tiles by the area it covers.
+        self.cells = np.zeros(shape, dtype=int)
+        self.power = {name: np.zeros(shape) for name in CLASSES}
+        self.members = {}
+        self.macros = {}
+        self.unit_cells = {}
+        for inst in instances:
+            if PHYSICAL.match(inst["cell"]):
+                continue
+            x0, y0, x1, y1 = (float(inst[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
+            watts = float(inst["power_w"])
+            name = inst["instance"]
+            if not re.search(r"_ASAP7_75t_", inst["cell"]):
+                self.macros[name] = (x0, y0, x1, y1)
+                for place, share in self.overlap(x0, y0, x1, y1):
+                    self.power["macro"][place] += watts * share
+                    self.members.setdefault(place, []).append(name)
+                continue
+            place = self.index((x0 + x1) / 2, (y0 + y1) / 2)
+            is_clock = name.startswith("clkbuf_") or "clock_tap" in name or inst["cell"].startswith("ICG")
+            self.power["clock" if is_clock else "logic"][place] += watts
+            self.cells[place] += 1
+            self.members.setdefault(place, []).append(name)
+            if units is not None:
+                unit = units.get(name.replace("\\", ""))
+                if unit is None:
+                    raise MapError(f"{name} has no unit in the power table")
+                counts = self.unit_cells.setdefault(place, {})
+                counts[unit] = counts.get(unit, 0) + 1
+        self.total = sum(self.power.values())
+
+        # worst drop of each tile, from the supply pins in it
+        # A macro's pins lie along its west edge, so its drop is shown over its
+        # whole footprint.
+        self.drops = {}
+        self.pin_worst = {}
+        self.worst_pin = {}
+        for rail in RAILS:
+            drop = np.full(shape, np.nan)
+            worst = 0.0
+            for pin in voltages[rail]:
+                try:
+                    volts = float(pin["Voltage"])
+                    x, y = float(pin["X location"]), float(pin["Y location"])
+                except (KeyError, ValueError):
+                    raise MapError(f"{rail}.voltage.csv does not parse at {pin}")
+                value = 100.0 * abs((supply if rail == "VDD" else 0.0) - volts) / supply
+                if value > worst:
+                    worst = value
+                    self.worst_pin[rail] = f"{pin['Instance'].replace(chr(92), '')} at ({x:.1f}, {y:.1f})"
+                places = [self.index(x, y)]
+                if pin["Instance"] in self.macros:
+                    places = [place for place, _ in self.overlap(*self.macros[pin["Instance"]])]
+                for place in places:
+                    if np.isnan(drop[place]) or value > drop[place]:
+                        drop[place] = value
+            self.drops[rail] = drop
+            self.pin_worst[rail] = worst
+
+    def index(self, x, y):
+        column = min(max(int((x - self.die[0]) // self.tile), 0), self.columns - 1)
+        row = min(max(int((y - self.die[1]) // self.tile), 0), self.rows - 1)
+        return row, column
+
+    def box(self, place):
+        row, column = place
+        return (self.die[0] + column * self.tile, self.die[1] + row * self.tile,
+                min(self.die[0] + (column + 1) * self.tile, self.die[2]),
+                min(self.die[1] + (row + 1) * self.tile, self.die[3]))
+
+    def overlap(self, x0, y0, x1, y1):
+        """Tiles under a box, each with its share of the box's area."""
+        first, last = self.index(x0, y0), self.index(x1 - 1e-6, y1 - 1e-6)
+        area = max((x1 - x0) * (y1 - y0), 1e-12)
+        shares = []
+        for row in range(first[0], last[0] + 1):
+            for column in range(first[1], last[1] + 1):
+                bx0, by0, bx1, by1 = self.box((row, column))
+                part = max(min(x1, bx1) - max(x0, bx0), 0) * max(min(y1, by1) - max(y0, by0), 0)
+                shares.append(((row, column), part / area))
+        return shares
+
+    def drop(self, rail, place):
+        value = self.drops[rail][place]
+        return None if np.isnan(value) else float(value)
+
+    def hot(self, level):
+        return (np.nan_to_num(self.drops["VDD"]) > level) | (np.nan_to_num(self.drops["VSS"]) > level)
+
+
+# picture
+
+FONT = {
+    "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
+    "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11110 00001 00001 01110 00001 00001 11110",
+    "4": "00010 00110 01010 10010 11111 00010 00010", "5": "11111 10000 11110 00001 00001 10001 01110",
+    "6": "00110 01000 10000 11110 10001 10001 01110", "7": "11111 00001 00010 00100 01000 01000 01000",
+    "8": "01110 10001 10001 01110 10001 10001 01110", "9": "01110 10001 10001 01111 00001 00010 01100",
+    ".": "00000 00000 00000 00000 00000 01100 01100", "%": "11000 11001 00010 00100 01000 10011 00011",
+    ",": "00000 00000 00000 00000 01100 00100 01000", "X": "10001 10001 01010 00100 01010 10001 10001",
+    "A": "01110 10001 10001 11111 10001 10001 10001", "B": "11110 10001 10001 11110 10001 10001 11110",
+    "C": "01110 10001 10000 10000 10000 10001 01110", "D": "11110 10001 10001 10001 10001 10001 11110",
+    "E": "11111 10000 10000 11110 10000 10000 11111", "G": "01110 10001 10000 10111 10001 10001 01111",
+    "H": "10001 10001 10001 11111 10001 10001 10001", "I": "01110 00100 00100 00100 00100 00100 01110",
+    "L": "10000 10000 10000 10000 10000 10000 11111", "M": "10001 11011 10101 10101 10001 10001 10001",
+    "N": "10001 11001 10101 10011 10001 10001 10001", "O": "01110 10001 10001 10001 10001 10001 01110",
+    "P": "11110 10001 10001 11110 10000 10000 10000", "R": "11110 10001 10001 11110 10100 10010 10001",
+    "S": "01111 10000 10000 01110 00001 00001 11110", "T": "11111 00100 00100 00100 00100 00100 00100",
+    "U": "10001 10001 10001 10001 10001 10001 01110", "V": "10001 10001 10001 10001 10001 01010 00100",
+    "W": "10001 10001 10001 10101 10101 10101 01010", "F": "11111 10000 10000 11110 10000 10000 10000",
+    "K": "10001 10010 10100 11000 10100 10010 10001", "Y": "10001 10001 01010 00100 00100 00100 00100",
+    " ": "00000 00000 00000 00000 00000 00000 00000", "(": "00010 00100 01000 01000 01000 00100 00010",
+    ")": "01000 00100 00010 00010 00010 00100 01000", "-": "00000 00000 00000 11111 00000 00000 00000",
+}
+
+
+def draw_text(image, left, top, text, colour=(0, 0, 0), size=2):
+    for character in text.upper():
+        rows = FONT.get(character)
+        if rows is None:
+            raise MapError(f"no glyph for '{character}'")
+        for row, bits in enumerate(rows.split()):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    y, x = top + row * size, left + column * size
+                    image[y:y + size, x:x + size] = colour
+        left += 6 * size
 
 
 def write_png(path, pixels):
@@ -90,43 +274,171 @@ def colour(fraction):
     return stops[low] * (1 - part) + stops[low + 1] * part
 
 
-def draw_map(path, drop, hot, scale_pct, hot_pct, bumps, tile, pixels_per_tile=24):
-    rows, columns = drop.shape
-    height, width = rows * pixels_per_tile, columns * pixels_per_tile
-    bar = 3 * pixels_per_tile // 2
-    image = np.full((height, width + bar, 3), 255.0)
+def draw_map(path, tiles, rail, limit_pct, hot_pct, title, width=640):
+    """Tiles of one rail inside the outline, macros, the rail's pad pins, hot tiles framed, and the scale."""
+    margin, top, legend = 8, 30, 120
+    x_min, y_min, x_max, y_max = tiles.die
+    scale = (width - 2 * margin - legend) / (x_max - x_min)
+    map_width = int(round((x_max - x_min) * scale))
+    map_height = int(round((y_max - y_min) * scale))
+    image = np.full((top + map_height + margin, width, 3), 255.0)
 
-    # tiles, north up
-    picture = colour(np.nan_to_num(drop) / scale_pct)
-    picture[np.isnan(drop)] = (200, 200, 200)
-    cells = np.repeat(np.repeat(picture[::-1], pixels_per_tile, 0), pixels_per_tile, 1)
-    image[:, :width] = cells
+    # tiles, north up, clipped to the outline; the notch hatched
+    columns, rows = np.meshgrid(np.arange(map_width), np.arange(map_height))
+    x = x_min + (columns + 0.5) / scale
+    y = y_max - (rows + 0.5) / scale
+    inside = inside_polygon(x, y, tiles.outline)
+    tile_row = np.clip(((y - y_min) // tiles.tile).astype(int), 0, tiles.rows - 1)
+    tile_column = np.clip(((x - x_min) // tiles.tile).astype(int), 0, tiles.columns - 1)
+    drop = tiles.drops[rail][tile_row, tile_column]
+    area = colour(np.nan_to_num(drop) / limit_pct)
+    area[np.isnan(drop)] = (200, 200, 200)
+    hatch = np.where(((columns + rows) // 4) % 3 == 0, 150.0, 235.0)[..., None]
+    area = np.where(inside[..., None], area, hatch)
 
-    # hot spots framed in black, bumps as white squares
-    for row, column in zip(*np.nonzero(hot)):
-        top = (rows - 1 - row) * pixels_per_tile
-        left = column * pixels_per_tile
-        image[top:top + pixels_per_tile, left:left + 2] = 0
-        image[top:top + pixels_per_tile, left + pixels_per_tile - 2:left + pixels_per_tile] = 0
-        image[top:top + 2, left:left + pixels_per_tile] = 0
-        image[top + pixels_per_tile - 2:top + pixels_per_tile, left:left + pixels_per_tile] = 0
-    for x, y, size in bumps:
-        half = size / 2 / tile * pixels_per_tile
-        centre_x = x / tile * pixels_per_tile
-        centre_y = height - y / tile * pixels_per_tile
-        x0, x1 = int(max(centre_x - half, 0)), int(min(centre_x + half, width))
-        y0, y1 = int(max(centre_y - half, 0)), int(min(centre_y + half, height))
-        image[y0:y0 + 2, x0:x1] = 255
-        image[y1 - 2:y1, x0:x1] = 255
-        image[y0:y1, x0:x0 + 2] = 255
-        image[y0:y1, x1 - 2:x1] = 255
+    # hot tiles framed in black
+    hot = tiles.hot(hot_pct)
+    frame = hot[tile_row, tile_column] & inside
+    edge_x = ((x - x_min) % tiles.tile) * scale
+    edge_y = ((y - y_min) % tiles.tile) * scale
+    frame &= (edge_x < 2) | (edge_x > tiles.tile * scale - 2) | (edge_y < 2) | (edge_y > tiles.tile * scale - 2)
+    area[frame] = 0
 
-    # scale from 0 (bottom) to scale_pct (top), marked at the hot-spot level
-    ramp = colour(np.linspace(1.0, 0.0, height))[:, None, :]
-    image[:, width + pixels_per_tile // 2:] = np.repeat(ramp, bar - pixels_per_tile // 2, 1)
-    mark = int(round(height * (1 - hot_pct / scale_pct)))
-    image[max(mark - 1, 0):mark + 1, width + pixels_per_tile // 4:] = 0
+    # outline
+    border = inside & ~(np.roll(inside, 1, 0) & np.roll(inside, -1, 0) & np.roll(inside, 1, 1) & np.roll(inside, -1, 1))
+    border[0, :] |= inside[0, :]
+    border[-1, :] |= inside[-1, :]
+    border[:, 0] |= inside[:, 0]
+    border[:, -1] |= inside[:, -1]
+    area[border] = 0
+
+    # register files, outlined
+    for x0, y0, x1, y1 in tiles.macros.values():
+        left, right = int((x0 - x_min) * scale), min(int((x1 - x_min) * scale), map_width - 1)
+        upper, lower = int((y_max - y1) * scale), min(int((y_max - y0) * scale), map_height - 1)
+        area[upper:lower + 1, [left, right]] = 90
+        area[[upper, lower], left:right + 1] = 90
+
+    # the rail's bump pins, white with a dark edge
+    for name, x0, y0, x1, y1 in tiles.pins:
+        if name != rail:
+            continue
+        left, right = int((x0 - x_min) * scale), int(math.ceil((x1 - x_min) * scale))
+        upper, lower = int((y_max - y1) * scale), int(math.ceil((y_max - y0) * scale))
+        area[upper:lower, left:right] = 40
+        area[upper + 1:lower - 1, left + 1:right - 1] = 255
+    image[top:top + map_height, margin:margin + map_width] = area
+
+    # scale from 0 (bottom) to the limit (top), marked at the hot level
+    bar_left = margin + map_width + 12
+    ramp = colour(np.linspace(1.0, 0.0, map_height))[:, None, :]
+    image[top:top + map_height, bar_left:bar_left + 16] = np.repeat(ramp, 16, 1)
+    for value, label in ((0, "0"), (1, "1"), (2, "2"), (hot_pct, f"{hot_pct:g} HOT"), (limit_pct, f"{limit_pct:g} LIMIT")):
+        mark = top + int(round((map_height - 1) * (1 - value / limit_pct)))
+        image[mark:mark + 1, bar_left - 3:bar_left + 20] = 0
+        draw_text(image, bar_left + 24, min(max(mark - 3, top - 4), top + map_height - 7), label, size=1)
+    draw_text(image, bar_left + 2, 8, "%", size=2)
+    draw_text(image, margin, 8, title, size=2)
     write_png(path, image)
+
+
+# before and after
+
+def read_fixes(path):
+    """Local meshes (one rail's M6 and M7 straps that touch) and M5 tap straps, from the removed shapes."""
+    rows = read_csv(path)
+    straps = {rail: [] for rail in RAILS}
+    taps = []
+    try:
+        for row in rows:
+            box = tuple(float(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
+            if row["kind"] in ("M6", "M7"):
+                straps[row["rail"]].append(box)
+            elif row["kind"] == "M5":
+                taps.append((row["rail"], box))
+    except (KeyError, ValueError):
+        raise MapError(f"{path} does not parse")
+    meshes = []
+    for rail in RAILS:
+        groups = list(straps[rail])
+        merged = True
+        while merged:
+            merged = False
+            for first in range(len(groups)):
+                for second in range(first + 1, len(groups)):
+                    a, b = groups[first], groups[second]
+                    if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                        groups[first] = (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
+                        del groups[second]
+                        merged = True
+                        break
+                if merged:
+                    break
+        meshes += [(rail, group) for group in groups]
+    return meshes, taps
+
+
+def macro_label(name):
+    match = re.match(r"g_slice\\?\[(\d+)\\?\]\.u_slice\.u_(\w+)\.u_macro$", name)
+    return f"slice {match.group(1)} {match.group(2).replace('_', ' ')}" if match else name
+
+
+def compare(before, after, fixes, hot_pct, count, path):
+    """Tiles over the hot level in either map, or the worst of each rail before the fixes if none is."""
+    meshes, taps = fixes
+    hot = before.hot(hot_pct) | after.hot(hot_pct)
+    selected = [((row, column), "hot") for row, column in zip(*np.nonzero(hot))]
+    if not selected:
+        for rail in RAILS:
+            order = np.argsort(-np.nan_to_num(before.drops[rail], nan=-1.0), axis=None)
+            for flat in order[:count]:
+                selected.append((tuple(int(value) for value in np.unravel_index(flat, hot.shape)), f"worst {rail}"))
+
+    table = []
+    for place, reason in selected:
+        x0, y0, x1, y1 = after.box(place)
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        nearest = min(after.macros, key=lambda name: math.hypot(
+            max(after.macros[name][0] - centre[0], 0, centre[0] - after.macros[name][2]),
+            max(after.macros[name][1] - centre[1], 0, centre[1] - after.macros[name][3])))
+        counts = after.unit_cells.get(place, {})
+        units = {unit: number for unit, number in counts.items() if unit not in ("other", "tap", "clock")}
+        unit = max(units, key=units.get) if units else (max(counts, key=counts.get) if counts else "")
+        local = [f"{rail} mesh ({box[0]:.0f}, {box[1]:.0f})-({box[2]:.0f}, {box[3]:.0f})"
+                 for rail, box in meshes if box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3]]
+        straps = sum(1 for rail, box in taps if box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3])
+        if straps:
+            local.append(f"{straps} M5 tap straps")
+        row = {
+            "selection": reason,
+            "x0_um": f"{x0:.0f}", "y0_um": f"{y0:.0f}", "x1_um": f"{x1:.0f}", "y1_um": f"{y1:.0f}",
+            "unit": unit, "nearest_macro": macro_label(nearest),
+            "macro_mw": f"{after.power['macro'][place] * 1e3:.3f}",
+            "clock_mw": f"{after.power['clock'][place] * 1e3:.3f}",
+            "logic_mw": f"{after.power['logic'][place] * 1e3:.3f}",
+        }
+        for rail in RAILS:
+            for label, tiles in (("before", before), ("after", after)):
+                value = tiles.drop(rail, place)
+                row[f"{rail.lower()}_{label}_pct"] = "" if value is None else f"{value:.3f}"
+        row["fix"] = "; ".join(local) if local else "none in the tile"
+        table.append(row)
+
+    with open(path, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=list(table[0]))
+        writer.writeheader()
+        writer.writerows(table)
+
+    print(f"Hot spots over {hot_pct:g}%: {int(hot.sum())} before or after the fixes, table in {path}")
+    if not hot.any():
+        print(f"  none in either map, so the {count} worst tiles of each rail before the fixes are listed")
+    print(f"  {'tile (um)':<22} {'unit':<8} {'nearest macro':<24} {'macro':>6} {'clock':>6} {'logic':>6}"
+          f"  {'VDD before':>10} {'after':>6}  {'VSS before':>10} {'after':>6}  fix")
+    for row in table:
+        print(f"  ({row['x0_um']}, {row['y0_um']})-({row['x1_um']}, {row['y1_um']})".ljust(24)
+              + f" {row['unit']:<8} {row['nearest_macro']:<24} {row['macro_mw']:>6} {row['clock_mw']:>6}"
+              f" {row['logic_mw']:>6}  {row['vdd_before_pct']:>10} {row['vdd_after_pct']:>6}"
+              f"  {row['vss_before_pct']:>10} {row['vss_after_pct']:>6}  {row['fix']}")
 
 
 def main():
@@ -139,95 +451,47 @@ def main():
     parser.add_argument("--tile", type=float, default=10.0, help="tile size in um")
     parser.add_argument("--scale", type=float, default=1.25, help="multiple of the virus that the map shows")
     parser.add_argument("--virus", help="summary of the power script, for the figure at the window")
+    parser.add_argument("--label", default="", help="words for the pictures' titles")
+    parser.add_argument("--units", help="per-instance power table with a unit column, for the tile table")
+    parser.add_argument("--before", help="folder of the same layout's analysis before the local fixes")
+    parser.add_argument("--fixes", help="shapes of the local fixes, as the base grid script lists them")
+    parser.add_argument("--table", help="hot-spot table to write, before against after")
+    parser.add_argument("--worst", type=int, default=3, help="tiles of each rail in the table if none is hot")
     args = parser.parse_args()
 
+    if args.table and not (args.before and args.fixes and args.units):
+        print("ir-map FAIL: a table needs --before, --fixes and --units")
+        return 1
     try:
-        worst = worst_from_log(args.log)
-        die, bumps = read_layout(f"{args.dir}/layout.txt")
-        instances = read_csv(f"{args.dir}/instances.csv")
-        voltages = {rail: read_csv(f"{args.dir}/{rail}.voltage.csv") for rail in RAILS}
+        units = read_units(args.units) if args.units else None
+        tiles = Map(args.dir, args.log, args.tile, args.supply, units)
     except MapError as error:
         print(f"ir-map FAIL: {error}")
         return 1
-
-    tile = args.tile
-    columns = math.ceil((die[2] - die[0]) / tile - 1e-9)
-    rows = math.ceil((die[3] - die[1]) / tile - 1e-9)
-
-    def index(x, y):
-        column = min(max(int((x - die[0]) // tile), 0), columns - 1)
-        row = min(max(int((y - die[1]) // tile), 0), rows - 1)
-        return row, column
-
-    # cells, macros and power of each tile
-    cells = np.zeros((rows, columns), dtype=int)
-    power = np.zeros((rows, columns))
-    members = {}
-    macros = {}
-    for inst in instances:
-        if re.match(r"(TAPCELL|FILLER|DECAP)", inst["cell"]):
-            continue
-        x0, y0, x1, y1 = (float(inst[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
-        is_macro = not re.search(r"_ASAP7_75t_", inst["cell"])
-        if is_macro:
-            macros[inst["instance"]] = (x0, y0, x1, y1)
-            first, last = index(x0, y0), index(x1 - 1e-6, y1 - 1e-6)
-            covered = [(row, column) for row in range(first[0], last[0] + 1)
-                       for column in range(first[1], last[1] + 1)]
-        else:
-            covered = [index((x0 + x1) / 2, (y0 + y1) / 2)]
-            cells[covered[0]] += 1
-        for place in covered:
-            power[place] += float(inst["power_w"]) / len(covered)
-            members.setdefault(place, []).append(inst["instance"])
-
-    # worst drop of each tile, from the supply pins in it
-    # A macro's pins lie along its west edge, so its drop is shown over its
-    # whole footprint.
-    drops = {}
-    summary = {}
-    for rail in RAILS:
-        drop = np.full((rows, columns), np.nan)
-        pin_worst = 0.0
-        for pin in voltages[rail]:
-            try:
-                volts = float(pin["Voltage"])
-                x, y = float(pin["X location"]), float(pin["Y location"])
-            except (KeyError, ValueError):
-                print(f"ir-map FAIL: {rail}.voltage.csv does not parse at {pin}")
-                return 1
-            value = 100.0 * abs((args.supply if rail == "VDD" else 0.0) - volts) / args.supply
-            pin_worst = max(pin_worst, value)
-            places = [index(x, y)]
-            if pin["Instance"] in macros:
-                x0, y0, x1, y1 = macros[pin["Instance"]]
-                first, last = index(x0, y0), index(x1 - 1e-6, y1 - 1e-6)
-                places = [(row, column) for row in range(first[0], last[0] + 1)
-                          for column in range(first[1], last[1] + 1)]
-            for place in places:
-                if np.isnan(drop[place]) or value > drop[place]:
-                    drop[place] = value
-        drops[rail] = drop
-        summary[rail] = (100.0 * worst[rail] / args.supply, pin_worst)
-
-    hot = (np.nan_to_num(drops["VDD"]) > args.hot) | (np.nan_to_num(drops["VSS"]) > args.hot)
+    die, tile = tiles.die, args.tile
+    hot = tiles.hot(args.hot)
+    summary = {rail: (100.0 * tiles.worst[rail] / args.supply, tiles.pin_worst[rail]) for rail in RAILS}
 
     # tile table and pictures
     with open(f"{args.dir}/tiles.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(["column", "row", "x0_um", "y0_um", "x1_um", "y1_um", "vdd_drop_pct", "vss_drop_pct",
-                         "cells", "power_mw", "hot"])
-        for row in range(rows):
-            for column in range(columns):
-                writer.writerow([column, row, f"{die[0] + column * tile:.1f}", f"{die[1] + row * tile:.1f}",
-                                 f"{min(die[0] + (column + 1) * tile, die[2]):.1f}",
-                                 f"{min(die[1] + (row + 1) * tile, die[3]):.1f}",
-                                 "" if np.isnan(drops["VDD"][row, column]) else f"{drops['VDD'][row, column]:.3f}",
-                                 "" if np.isnan(drops["VSS"][row, column]) else f"{drops['VSS'][row, column]:.3f}",
-                                 cells[row, column], f"{power[row, column] * 1e3:.4f}", int(hot[row, column])])
-    for rail in RAILS:
-        rail_bumps = [(x, y, size) for name, x, y, size in bumps if name == rail]
-        draw_map(f"{args.dir}/{rail}.png", drops[rail], hot, args.limit, args.hot, rail_bumps, tile)
+                         "cells", "power_mw", "macro_mw", "clock_mw", "logic_mw", "hot"])
+        for row in range(tiles.rows):
+            for column in range(tiles.columns):
+                place = (row, column)
+                vdd, vss = tiles.drop("VDD", place), tiles.drop("VSS", place)
+                writer.writerow([column, row, *(f"{value:.1f}" for value in tiles.box(place)),
+                                 "" if vdd is None else f"{vdd:.3f}", "" if vss is None else f"{vss:.3f}",
+                                 tiles.cells[place], f"{tiles.total[place] * 1e3:.4f}",
+                                 *(f"{tiles.power[name][place] * 1e3:.4f}" for name in CLASSES), int(hot[place])])
+    try:
+        for rail in RAILS:
+            title = f"{rail} {args.label} {summary[rail][0]:.2f}%".replace("  ", " ")
+            draw_map(f"{args.dir}/{rail}.png", tiles, rail, args.limit, args.hot, title)
+    except MapError as error:
+        print(f"ir-map FAIL: {error}")
+        return 1
 
     # hot spots
     with open(f"{args.dir}/hot_spots.csv", "w", newline="") as stream:
@@ -235,28 +499,26 @@ def main():
         writer.writerow(["column", "row", "x0_um", "y0_um", "x1_um", "y1_um", "vdd_drop_pct", "vss_drop_pct",
                          "cells", "power_mw", "macros", "instances"])
         for row, column in zip(*np.nonzero(hot)):
-            inside = members.get((row, column), [])
-            writer.writerow([column, row, f"{die[0] + column * tile:.1f}", f"{die[1] + row * tile:.1f}",
-                             f"{die[0] + (column + 1) * tile:.1f}", f"{die[1] + (row + 1) * tile:.1f}",
-                             f"{np.nan_to_num(drops['VDD'][row, column]):.3f}",
-                             f"{np.nan_to_num(drops['VSS'][row, column]):.3f}",
-                             cells[row, column], f"{power[row, column] * 1e3:.4f}",
-                             " ".join(name for name in inside if name in macros),
-                             " ".join(name for name in inside if name not in macros)])
+            inside = tiles.members.get((row, column), [])
+            writer.writerow([column, row, *(f"{value:.1f}" for value in tiles.box((row, column))),
+                             f"{np.nan_to_num(tiles.drops['VDD'][row, column]):.3f}",
+                             f"{np.nan_to_num(tiles.drops['VSS'][row, column]):.3f}",
+                             tiles.cells[row, column], f"{tiles.total[row, column] * 1e3:.4f}",
+                             " ".join(name for name in inside if name in tiles.macros),
+                             " ".join(name for name in inside if name not in tiles.macros)])
 
     # verdict
-    print(f"IR map at {args.scale:g} x virus, {columns} x {rows} tiles of {tile:g} um, in {args.dir}")
+    print(f"IR map at {args.scale:g} x virus, {tiles.columns} x {tiles.rows} tiles of {tile:g} um, in {args.dir}")
     for rail in RAILS:
         reported, pins = summary[rail]
-        print(f"  {rail}: worst {reported:.3f}% of {args.supply:g} V ({worst[rail] * 1e3:.2f} mV), "
-              f"worst at a cell or macro pin {pins:.3f}%")
+        print(f"  {rail}: worst {reported:.3f}% of {args.supply:g} V ({tiles.worst[rail] * 1e3:.2f} mV), "
+              f"worst at a cell or macro pin {pins:.3f}%, {tiles.worst_pin.get(rail, 'none')}")
     print(f"  hot spots over {args.hot:g}%: {int(hot.sum())}")
     for row, column in zip(*np.nonzero(hot)):
-        inside = members.get((row, column), [])
-        names = [name for name in inside if name in macros]
+        names = [name for name in tiles.members.get((row, column), []) if name in tiles.macros]
         print(f"    ({die[0] + column * tile:.0f}, {die[1] + row * tile:.0f}) um: "
-              f"VDD {np.nan_to_num(drops['VDD'][row, column]):.2f}%, "
-              f"VSS {np.nan_to_num(drops['VSS'][row, column]):.2f}%, {cells[row, column]} cells"
+              f"VDD {np.nan_to_num(tiles.drops['VDD'][row, column]):.2f}%, "
+              f"VSS {np.nan_to_num(tiles.drops['VSS'][row, column]):.2f}%, {tiles.cells[row, column]} cells"
               + (f", {' '.join(names)}" if names else ""))
     if args.virus:
         try:
@@ -269,6 +531,16 @@ def main():
         for rail in RAILS:
             at_window = summary[rail][0] * ratio / args.scale
             print(f"  {rail} at the window power: {at_window:.3f}%, limit 2.4 r = {2.4 * ratio:.3f}%")
+
+    if args.table:
+        try:
+            before = Map(args.before, f"{args.before}/ir_map.log", args.tile, args.supply)
+            if before.die != tiles.die or (before.rows, before.columns) != (tiles.rows, tiles.columns):
+                raise MapError(f"{args.before} is not the same outline as {args.dir}")
+            compare(before, tiles, read_fixes(args.fixes), args.hot, args.worst, args.table)
+        except MapError as error:
+            print(f"ir-map FAIL: {error}")
+            return 1
 
     over = [rail for rail in RAILS if summary[rail][0] > args.limit]
     if over:

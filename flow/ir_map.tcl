@@ -68,6 +68,13 @@ set die [$block getDieArea]
 set fp [open $out/layout.txt w]
 puts $fp [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set corners [[$block getDieAreaPolygon] getPoints]
+set outline {}
+for {set i 0} {$i < [$corners size]} {incr i} {
+  set point [$corners get $i]
+  lappend outline [format "%.3f %.3f" [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]]
+}
+puts $fp "outline [join $outline]"
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach rail {VDD VSS} volts {0.7 0.0} {
@@ -76,7 +83,7 @@ foreach rail {VDD VSS} volts {0.7 0.0} {
     set box [$bpin getBBox]
     lappend pads [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-      [expr {max([$box dx], [$box dy]) / double($dbu)}]]
+      [expr {max([$box dx], [$box dy]) / double($dbu)}] $bpin]
   }
   set pads [lsort -real -index 0 [lsort -real -index 1 $pads]]
   if {[info exists ::env(IR_BUMPS)] && $::env(IR_BUMPS) ne ""} {
@@ -87,9 +94,13 @@ foreach rail {VDD VSS} volts {0.7 0.0} {
   }
   set vsrc [open $out/$rail.vsrc w]
   foreach pad $pads {
-    lassign $pad x y size
+    lassign $pad x y size bpin
     puts $vsrc [format "%.3f, %.3f, %.3f, %g" $x $y $size $volts]
     puts $fp [format "bump %s %.3f %.3f %.3f" $rail $x $y $size]
+    foreach box [$bpin getBoxes] {
+      puts $fp [format "pin %s %.3f %.3f %.3f %.3f" $rail [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
   }
   close $vsrc
   puts "IR sources: $rail at [llength $pads] bumps"

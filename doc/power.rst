@@ -1,0 +1,287 @@
+Power grid and IR drop
+======================
+
+The block runs from one 0.7 V supply. VDD and VSS enter through bump pads
+above the block, come down a dense M8 and M9 grid, and reach the cells and
+register files through M7 to M1. The base grid is uniform over the L, and
+the few places where it was not enough get local straps and vias of their
+own. The figures on this page come from run 09's layout (commit
+``825d445``, whose flow is the current one) and from the commands named
+beside them. The power table behind them is that of run 09's sign-off run.
+
+Grid
+----
+
+``flow/pdn.tcl`` draws the base grid at the floorplan. It stops at the
+edges of the L, so nothing of it lies over the notch.
+
+========== ================================== ========== =======================================
+Layer      Straps                             Pitch      Role
+========== ================================== ========== =======================================
+M1, M2     0.018 um rails                     every row  standard-cell rails
+M5         0.12 um                            5.4 um     joins the rails to M6
+M6         0.288 um                           5.4 um     joins M5 to M7
+M7         0.544 um, the two rails 5 um apart 10 um      from M8 down, shared with signals
+M8, M9     2 um, in pairs 1 um apart          6 um       from the pads, power only
+========== ================================== ========== =======================================
+
+Each register file also gets M5 straps over its M4 supply pins (every
+1.344 um) and two M7 straps of each rail, which keep the M6 runs into the
+macro short. M8 and M9 are as dense as the kit's rules allow. A strap is at
+most 2 um wide and keeps 1 um from its neighbours, so each rail takes a third
+of the layer.
+
+Bumps
+-----
+
+Pads are 16 um squares on a 50 um pitch for each rail. VDD pads are centred
+at (17 + 50i, 17 + 50j) um and VSS pads at (42 + 50i, 42 + 50j) um from the
+die's lower-left corner, and a pad is used only where it lies wholly over
+the L. Each feeds the M9 straps of its rail under it, which are the block's
+supply pins.
+
+====== ============ =============== ===============
+Rail   Pads         South arm       North arm
+====== ============ =============== ===============
+VDD    7            5 (y = 17 um)   2 (y = 67 um)
+VSS    6            4 (y = 42 um)   2 (y = 92 um)
+====== ============ =============== ===============
+
+The floorplan fails if either rail has fewer than two pads over an arm.
+
+Current budget
+--------------
+
+The composed virus draws 40.04 mW (below), so at 1.25 times the virus each
+rail carries 50.06 mW / 0.7 V = 71.5 mA, about 10 mA a VDD pad and 12 mA a
+VSS pad. The limit of 3% is 21 mV. The twelve register files draw 24.0 of
+the 40.0 mW, 2.5 mW each at 1.25 times the virus (3.6 mA), so the drop
+collects at the macros that lie far from a pad of their rail. That is where
+the local fixes go.
+
+Local fixes
+-----------
+
+``flow/hot_spots.tcl`` runs after the base grid and the bumps. It adds:
+
+* a mesh of one rail alone on M6 and M7 over every register file that lies
+  more than 35 um (centre to centre) from every pad of that rail, spanning
+  the macro and its nearest pad. M7 straps are 0.544 um wide every 1.28 um
+  and M6 straps 0.544 um every 1.344 um, where they clear the grid's own
+  straps. This gives a VDD mesh over slice 0's tables against the notch and
+  VSS meshes at the two ends of the south arm.
+* one short M5 strap of each rail over each register file's clock tap, a
+  ``BUFx12f`` 2.5 um outside the macro's clock pins on short channel rows.
+* a second pass of the grid generator, which adds the vias from the new
+  straps to the grid.
+
+The shapes that these steps add to the final layout, as listed by
+``make ir-map-base`` (in ``build/power/base/removed.csv``):
+
+====== ========================= ========= ========= ============ =====================
+Rail   Mesh area (um)            M7 straps M6 straps M5 tap       Vias (M2 to M8)
+                                                     straps
+====== ========================= ========= ========= ============ =====================
+VDD    (59, 59) to (115, 115)    20        30        11           2,104
+VSS    (1, 1) to (48, 50) and    28        54        11           2,714
+       (182, 1) to (231, 50)
+====== ========================= ========= ========= ============ =====================
+
+The vias include the stacks from the M2 rails up to the tap straps, which
+also carry small M3 patches (123 on VDD, 60 on VSS).
+
+Note that two taps have one strap instead of two, because the strap script
+found no place clear of the M5 shapes already there. The tap of slice 1's
+bucket table has no VDD strap, and the tap of slice 1's entry table has no
+VSS strap. That second tap is the worst VSS point of the final map and of
+the sign-off command's own check.
+
+Maps
+----
+
+The map is a static analysis of each rail with ideal sources at the M9 pin
+shapes under the pads, at 1.25 times the composed virus power of every
+instance (each register file at 2.0 mW). ``flow/ir_map.tcl`` runs it and
+``flow/ir_map.py`` reduces it to 10 um tiles, each showing the worst drop at
+a cell or macro supply pin inside it. A register file's pins lie along one
+edge, so its drop is shown over its whole footprint. A tile whose drop is
+over 2.7% on either rail is a hot spot, and the limit is 3% on each rail.
+
+.. image:: pictures/ir_vdd.png
+   :alt: VDD drop of the final layout in 10 um tiles
+
+.. image:: pictures/ir_vss.png
+   :alt: VSS drop of the final layout in 10 um tiles
+
+Final layout, VDD above and VSS below (``make ir-pictures``). Register files
+are outlined in grey, the rail's pad pins are white, and the notch is
+hatched. A hot tile would be framed in black.
+
+.. image:: pictures/ir_vdd_base.png
+   :alt: VDD drop of the final layout on the base grid alone
+
+.. image:: pictures/ir_vss_base.png
+   :alt: VSS drop of the final layout on the base grid alone
+
+The same layout on the base grid alone, VDD above and VSS below
+(``make ir-pictures-base``).
+
+The base layout is made by ``flow/ir_base_grid.tcl`` from a copy of the
+final DEF. It removes the supply wiring and pad pins and draws them again
+with ``flow/pdn.tcl``, the grid generator and ``flow/bumps.tcl``, which are
+the floorplan's own steps before the hot-spot script. Every shape of the
+rebuild must match a shape of the final layout exactly (layer or via, shape
+type and box), or the script stops. The rebuild is then the final grid less
+exactly the shapes that the hot-spot step added, and those are listed. The
+cells, their placement and the signal wires are those of the final layout.
+On run 09's layout all 56,846 shapes of the rebuild were found among the
+62,001 of the final layout. ``make ir-map-base-fault`` takes one M8 strap
+out of a copy of the final DEF and passes only if the script refuses it.
+
+Results
+-------
+
+At 1.25 times the composed virus (``make ir-map-final`` and
+``make ir-map-base``):
+
+================= ================= ================= ============== ===================
+Grid              VDD worst         VSS worst         Tiles over     At the window's
+                                                      2.7%           power, VDD and VSS
+================= ================= ================= ============== ===================
+base grid alone   2.100% (14.7 mV)  1.643% (11.5 mV)  0              1.599%, 1.251%
+final             1.037% (7.26 mV)  1.127% (7.89 mV)  0              0.789%, 0.858%
+================= ================= ================= ============== ===================
+
+The final grid leaves 1.96 points of margin to the 3% limit on VDD and 1.87
+on VSS. At the window's power the limit is 2.4 r = 2.28%. The worst final
+points are in slice 0's channel at (99.4, 88.8) um on VDD, and on VSS the
+clock tap of slice 1's entry table at (16.1, 32.4) um.
+
+Hot spots
+---------
+
+No tile is over 2.7% on either rail, before or after the local fixes, so
+``make ir-hot-spots`` lists the three worst tiles of each rail on the base
+grid instead (``build/power/ir_hot_spots.csv``). Power is that of the
+tile's instances at 1.25 times the virus, and drops are in percent of
+0.7 V. Clock counts the clock tree's
+buffers, the register files' clock taps and the clock gates. The fix column
+gives the local fixes that touch the tile.
+
+========== ====== ==================== ===== ===== ===== ====== ===== ====== ===== ======================
+Tile (um)  Unit   Nearest macro        Macro Clock Logic VDD    VDD   VSS    VSS   Fix in the tile
+                                       mW    mW    mW    before after before after
+========== ====== ==================== ===== ===== ===== ====== ===== ====== ===== ======================
+(90, 110)  slice0 slice 0 entry table  0.297 0.034 0.021 2.102  0.799 1.318  0.704 VDD mesh, 2 tap straps
+(100, 110) slice0 slice 0 bucket table 0.149 0.034 0.030 1.927  0.769 1.143  0.605 VDD mesh, 2 tap straps
+(90, 80)   slice0 slice 0 entry table  0.509 0.017 0.019 1.436  1.037 0.591  0.590 VDD mesh
+(110, 30)  slice2 slice 2 bucket table 0.109 0.099 0.137 1.276  0.426 1.649  0.711 2 tap straps
+(10, 30)   slice1 slice 1 entry table  0.041 0.086 0.166 1.373  0.378 1.581  1.127 west VSS mesh, 2 tap
+                                                                                   straps
+(210, 30)  slice3 slice 3 entry table  0.083 0.122 0.165 1.038  0.416 1.463  0.875 east VSS mesh, 3 tap
+                                                                                   straps
+========== ====== ==================== ===== ===== ===== ====== ===== ====== ===== ======================
+
+A tile is named by its lower-left corner and is 10 um square, except on the
+top row, which ends at the die's edge (115.56 um). The worst VDD tiles are
+at slice 0's tables against the notch, whose nearest VDD pads are at
+y = 67 um. The VDD mesh cuts their drop by more than half. Each of the
+worst VSS tiles holds a register file's clock tap. Slice 2's bucket-table
+tile has tap straps and no mesh, and falls from 1.649% to 0.711%. The
+(10, 30) tile keeps the most drop on VSS, because its tap has no VSS strap
+of its own.
+
+The old grid
+------------
+
+Before run 05 the M8 and M9 straps were 1.6 um wide every 10 um, no M7
+straps ran over the register files, and there were no local fixes. The
+map then found 3 tiles over 2.7%, with 3.27% on VDD and 2.67% on VSS
+(placement parasitics, the RTL of commit ``b1a69f3``). Since VSS stayed
+under 2.7%, all three were VDD tiles, at the register files farthest from
+a VDD pad. The run record does not keep their positions. The denser M8 and
+M9 grid with the M7 straps over the macros cleared them (2.09% and 1.69%
+on the base grid alone, no hot tile), and the local meshes and tap straps
+then brought the map to 0.90% and 1.21%. The details are in the run record
+*Run 05: power grid for the static IR limit*.
+
+Power virus
+-----------
+
+The statement of work's virus, every slice at full rate with the stream
+busy, cannot be reached from the ports. The power script composes it from
+the workload run of the testbench instead: the per-instance power of the
+update window, with the slices' and crossbar's dynamic power scaled by 9/8
+(the link feeds 8/9 of the slices' rate), plus the merge and stream power of
+a report window. Each register file counts 2.0 mW. From
+``build/power/virus.txt`` (``make power-virus``):
+
+=================== ======= ========== =========
+Group               Cells   Window mW  Virus mW
+=================== ======= ========== =========
+slices              34,759  11.094     12.479
+crossbar            181     0.069      0.078
+merge and stream    1,450   0.007      0.555
+register files      12      24.000     24.000
+rest                74,759  2.933      2.933
+total                       38.103     40.044
+=================== ======= ========== =========
+
+The ratio r of the window's power to the virus power is 0.952. Static drop
+is linear in current, so 3% at 1.25 times the virus is 2.4 r = 2.28% at the
+window's power, which is the specification's limit for the sign-off
+command's check. The rest row includes the filler, decap and tap cells,
+which the table counts at zero.
+
+What the figures rest on
+------------------------
+
+* Standard-cell power is from the typical corner (TT, 0.7 V) of the kit's
+  Liberty, with activity from a gate-level run without delays, so glitch
+  power is left out.
+* Switching power uses the extracted parasitics of run 09's sign-off run
+  (its typical SPEF). The grid analysis itself reads only the supply wiring
+  of the DEF, with the platform's layer and via resistances, and for M8 and
+  M9 the extraction rules' values, since the platform gives those two
+  layers none.
+* The register files count 2.0 mW each, as the statement of work asks,
+  and not their Liberty power, which the kit gives for the typical corner
+  only. Every figure on this page is an estimate at the typical corner.
+* The sources are ideal at the pads. Bump, package and board resistance are
+  not counted, and nor is dynamic drop.
+
+The sign-off command's own ir check counts each register file at its
+Liberty power plus 2.0 mW, about 7.0 mW (5.0 mW in run 09's power table),
+so it sees 98.2 mW in all. That check is the stricter one, and its figures
+rest on the register files' typical-only Liberty, so they are estimates.
+In run 09 it read 1.698% on VDD (11.9 mV, at a clock buffer of slice 0 at (99.7, 93.7)
+um) and 1.437% on VSS (10.1 mV, at the clock tap of slice 1's entry table),
+against the specification's 2.28% at the window's power.
+
+Timing on the final grid
+------------------------
+
+*To be filled from the closing run.* On the final grid, run ``<run>`` met
+setup with a worst slack of ``<setup>`` at SS and hold with ``<hold>`` at
+FF, in the sign-off command's timing.
+
+Commands
+--------
+
+=========================== ============================================================
+Command                     What it does
+=========================== ============================================================
+``make ir-map``             the map of ``POWER_DEF`` in ``build/power/ir``, with the 3%
+                            check (one of the own checks of ``make signoff``)
+``make ir-map-final``       the same map of the final layout, in ``build/power/ir_final``
+``make ir-map-base``        the final layout on its base grid alone, and its map, in
+                            ``build/power/base`` and ``build/power/ir_base``
+``make ir-hot-spots``       the tile table before and after the local fixes
+``make ir-pictures``        ``doc/pictures/ir_vdd.png`` and ``ir_vss.png``
+``make ir-pictures-base``   ``doc/pictures/ir_vdd_base.png`` and ``ir_vss_base.png``
+``make ir-map-one-bump``    passes only if the map fails with one pad a rail
+``make ir-map-base-fault``  passes only if the base grid is refused for a final layout
+                            that lacks one of its M8 straps
+=========================== ============================================================
+
+The pictures are generated by ``flow/ir_map.py`` and committed.

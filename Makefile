@@ -833,7 +833,8 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "check-bist-idle POWER_DEF=$(FINAL_DEF)" \
   crossbar-report \
   views-check \
-  views-timing-check
+  views-timing-check \
+  check-gls-timed
 
 $(FINAL_NETLIST): $(BUILD)/final.odb
 	@mkdir -p $(@D)
@@ -854,3 +855,59 @@ signoff: final $(FINAL_NETLIST) views
 	done; \
 	if [ $$failed -eq 0 ]; then echo "signoff: $$verdict and every own check passed"; \
 	else echo "signoff: $${verdict:-no verdict}, or an own check failed"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Timed gate-level simulation
+# make check-gls-timed runs the workload and the memory BIST (clean and with
+# a stuck bit) on the final netlist with slow-corner delays, at the
+# functional clock periods. The SDF is written from the final database and
+# the sign-off run's SS parasitics, so the sign-off run must come first.
+
+include tools/gls.mk
+
+.PHONY: check-gls-timed check-gls-timed-fault
+
+GLS := $(BUILD)/gls
+GLS_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+GLS_DIR ?= $(GLS)/run
+GLS_CORE_NS ?=
+GLS_NO_CHECKS := tests/gls/first_stages.txt
+
+$(GLS)/hpt_top.ss.sdf: $(BUILD)/final.odb $(wildcard $(GLS_SPEF)) constraints/hpt_top.func.sdc flow/gls_sdf.tcl
+	@mkdir -p $(@D)
+	@$(call need_file,check-gls-timed,$(GLS_SPEF))
+	GLS_ODB=$< GLS_SPEF=$(GLS_SPEF) GLS_SDC=constraints/hpt_top.func.sdc GLS_SDF=$@ \
+	  $(PLACE_ROUTE) -exit flow/gls_sdf.tcl > $(GLS)/sdf.log 2>&1 || $(call view_log,$(GLS)/sdf.log)
+
+# The shell in tests/gls takes the name hpt_top, so the netlist's top is renamed.
+$(GLS)/hpt_top_routed.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	sed 's/^module hpt_top (/module hpt_top_routed (/' $< > $@
+	@test $$(grep -c '^module hpt_top_routed (' $@) -eq 1 || { rm $@; echo "check-gls-timed FAIL: no hpt_top in $<"; exit 1; }
+
+# $(call run_gls,LABEL,TOP,PASS_PATTERN,PLUSARGS)
+run_gls = { $(call CHECK_SIM_TIMED,$(2).dut.block,$(GLS_DIR)/hpt_top.sdf,$(GLS_DIR)/$(1).violations) \
+    -f $(GLS_DIR)/$(2).f --top $(2) $(4) > $(GLS_DIR)/$(1).log 2>&1; status=$$?; \
+  $(call GLS_VERDICT,$(1),$(GLS_DIR)/$(1).log,$(GLS_DIR)/$(1).violations,$(3)); }
+
+check-gls-timed: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_routed.v
+	@rm -rf $(GLS_DIR) && mkdir -p $(GLS_DIR)
+	@python3 tests/gls/sdf_edit.py $(GLS)/hpt_top.ss.sdf $(GLS_DIR)/hpt_top.sdf --no-checks $(GLS_NO_CHECKS) \
+	  > $(GLS_DIR)/sdf_edit.txt 2>&1 || { cat $(GLS_DIR)/sdf_edit.txt; echo "$@ FAIL: the SDF could not be edited"; exit 1; }
+	@tail -1 $(GLS_DIR)/sdf_edit.txt
+	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
+	  tb/hpt_model.sv tb/hpt_tb.sv; } > $(GLS_DIR)/hpt_tb.f
+	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
+	  tests/bist/hpt_bist_tb.sv; } > $(GLS_DIR)/hpt_bist_tb.f
+	@failed=0; \
+	$(call run_gls,workload,hpt_tb,^BENCH PASS,+test=workload $(if $(GLS_CORE_NS),+period_ns=$(GLS_CORE_NS))) || failed=1; \
+	$(call run_gls,bist,hpt_bist_tb,^PASS) || failed=1; \
+	$(call run_gls,bist-stuck,hpt_bist_tb,^PASS,+stuck=$(BIST_STUCK)) || failed=1; \
+	$(call verdict,$@)
+
+# The check must refuse the workload with core_clk at 0.75 ns, well below
+# the block's slow-corner paths. Without delays the netlist would pass.
+check-gls-timed-fault: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_routed.v
+	@$(call expect_refusal,$@,$(GLS)/fault.log,workload: FAIL.*timing violations,check-gls-timed \
+	  -o $(BUILD)/final.odb -o $(GLS)/hpt_top.ss.sdf -o $(GLS)/hpt_top_routed.v GLS_DIR=$(GLS)/fault GLS_CORE_NS=0.75)
+	@echo "$@ PASS: the check refused it"

@@ -1,0 +1,44 @@
+# Slow-corner SDF of the final block for timed gate-level simulation
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+  }
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+read_db $::env(GLS_ODB)
+read_spef $::env(GLS_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(GLS_SDC)
+set_propagated_clock [all_clocks]
+
+# GLS_SDF_ARGS holds the router's own options for the writer.
+# The simulator matches the netlist's escaped names with '.' as divider.
+set sdf_args [expr {[info exists ::env(GLS_SDF_ARGS)] ? $::env(GLS_SDF_ARGS) : ""}]
+write_sdf -divider . -digits 3 -no_timestamp {*}$sdf_args $::env(GLS_SDF)
+
+# figures for the benches' clock lag
+# The simulation sees neither derate nor uncertainty, and the port budgets
+# are taken off, so each arrival is the block's own time from its clock pin.
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+set link_inputs [get_ports {link_valid link_data[*]}]
+set outputs [get_ports {link_ready rpt_tvalid rpt_tdata[*] rpt_tlast}]
+set_input_delay -clock ing_clk 0 $link_inputs
+set_input_delay -clock core_clk 0 [get_ports rpt_tready]
+set_output_delay -clock ing_clk 0 [get_ports link_ready]
+set_output_delay -clock core_clk 0 [get_ports {rpt_tvalid rpt_tdata[*] rpt_tlast}]
+
+puts "\n== clock latency"
+report_clock_latency
+puts "\n== outputs, latest and earliest"
+report_checks -path_delay max -to $outputs -format end -group_path_count 3
+report_checks -path_delay min -to $outputs -format end -group_path_count 3
+puts "\n== inputs, latest"
+report_checks -path_delay max -from [concat $link_inputs [get_ports rpt_tready]] -format end -group_path_count 3

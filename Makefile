@@ -523,6 +523,53 @@ check-bist-fault: $(filter $(CHECKS)/placed.v,$(BIST_NETLIST))
 	  BIST_MODEL=$(CHECKS)/bist_fault/fakeregfile_128x64.sv BIST_DIR=$(CHECKS)/bist_fault/run)
 	@echo "$@ PASS: the check refused it"
 
+# scan capture of the final netlist against the synthesized one
+# Every chain is loaded with a random state, one capture edge is given with
+# random inputs, and the chains are unloaded while the next state goes in.
+# The synthesized netlist has no chains, so its flops are forced to the same
+# state by name and it is clocked at the capture edge alone. The outputs,
+# the register files' inputs and the clock gates' enables, which no flop
+# sees in scan mode, are compared before the edge.
+.PHONY: check-scan-capture check-scan-capture-fault
+
+SCAN_CAPTURE_NETLIST ?= $(CHECKS)/final.v
+SCAN_REFERENCE ?= $(NETLIST)
+SCAN_CAPTURE_DIR ?= $(CHECKS)/scan_capture
+SCAN_PATTERNS ?= 8
+
+check-scan-capture: $(CHECKS)/cells/cells.f $(filter $(CHECKS)/placed.v $(CHECKS)/final.v,$(SCAN_CAPTURE_NETLIST)) \
+    $(filter $(NETLIST),$(SCAN_REFERENCE))
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	@$(call need_file,$@,$(SCAN_CAPTURE_NETLIST))
+	@$(call need_file,$@,$(SCAN_REFERENCE))
+	@python3 tests/scan/scan_chains.py capture $(SCAN_CAPTURE_NETLIST) $(SCAN_REFERENCE) $(SCAN_CAPTURE_DIR) \
+	  > $(SCAN_CAPTURE_DIR)/map.txt 2>&1; status=$$?; \
+	  sed 's/^/  /' $(SCAN_CAPTURE_DIR)/map.txt; \
+	  [ $$status -eq 0 ] || { echo "$@ FAIL: the flops could not be matched"; exit 1; }
+	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_DIR)/reference.v \
+	  $(SCAN_CAPTURE_DIR)/capture_map.sv tests/scan/hpt_capture_tb.sv; } > $(SCAN_CAPTURE_DIR)/netlist.f
+	@failed=0; \
+	$(call run_bench,capture,$(SCAN_CAPTURE_DIR)/capture.log,$(CHECK_SIM_NETLIST) -f $(SCAN_CAPTURE_DIR)/netlist.f \
+	  --top hpt_capture_tb +patterns=$(SCAN_PATTERNS)) || failed=1; \
+	$(call verdict,$@)
+
+# The capture check must refuse a netlist whose middle flop of chain 3 has
+# its D tied high, and name that flop. Shifting alone cannot see this fault.
+check-scan-capture-fault: $(filter $(CHECKS)/placed.v $(CHECKS)/final.v,$(SCAN_CAPTURE_NETLIST)) $(filter $(NETLIST),$(SCAN_REFERENCE))
+	@rm -rf $(CHECKS)/scan_capture_fault && mkdir -p $(CHECKS)/scan_capture_fault
+	@$(call need_file,$@,$(SCAN_CAPTURE_NETLIST))
+	@python3 tests/scan/scan_chains.py stuck $(SCAN_CAPTURE_NETLIST) 3 1 $(CHECKS)/scan_capture_fault/stuck.v \
+	  > $(CHECKS)/scan_capture_fault/stuck.txt || { echo "$@ FAIL: no flop to tie"; exit 1; }
+	@cat $(CHECKS)/scan_capture_fault/stuck.txt
+	@$(call expect_refusal,$@,$(CHECKS)/scan_capture_fault/check.log,capture: FAIL,check-scan-capture \
+	  SCAN_CAPTURE_NETLIST=$(CHECKS)/scan_capture_fault/stuck.v SCAN_CAPTURE_DIR=$(CHECKS)/scan_capture_fault/run)
+	@victim=$$(sed -n 's/^D of \(.*\) tied to .*/\1/p' $(CHECKS)/scan_capture_fault/stuck.txt); \
+	  grep -F "unload: $$victim " $(CHECKS)/scan_capture_fault/run/capture.log | head -1; \
+	  others=$$(grep ' unload: ' $(CHECKS)/scan_capture_fault/run/capture.log | grep -vcF "unload: $$victim "); \
+	  grep -qF "unload: $$victim " $(CHECKS)/scan_capture_fault/run/capture.log && [ $$others -eq 0 ] || \
+	    { echo "$@ FAIL: the check did not name the tied flop alone"; exit 1; }
+	@echo "$@ PASS: the check refused it"
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # make ci runs the steps below in order and stops at the first that fails.
@@ -825,6 +872,7 @@ FINAL_DEF := $(FINAL_DIR)/hpt_top.def
 OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   "check-reset-x RESET_X_NETLIST=$(FINAL_NETLIST)" \
   "check-scan SCAN_NETLIST=$(FINAL_NETLIST)" \
+  "check-scan-capture SCAN_CAPTURE_NETLIST=$(FINAL_NETLIST)" \
   "check-bist BIST_NETLIST=$(FINAL_NETLIST)" \
   "check-vt VT_DESIGN=$(FINAL_DEF)" \
   "ir-map-final POWER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/TT.spef" \

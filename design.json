@@ -57,7 +57,7 @@
       "+test=random +seed=3 +long",
       "+test=repeat,alternate +seed=4",
       "+test=reset +seed=6",
-      "+test=reset +seed=7",
+      "+test=reset,release +seed=7",
       "+test=registers,bist +seed=8",
       "+test=bist_fault +seed=9 +stuck=2,1,120,45,1",
       "+test=epoch +seed=10",

@@ -267,10 +267,40 @@ No port takes a transfer while the logic behind it is in reset.
 ``link_ready`` changes only at a rising edge of ``ing_clk``, except that it
 falls at once when ``ing_rst_n`` falls. It is 0 while either reset is low,
 and rises only after both domains have left reset and the FIFO is empty on
-both sides (a few cycles of each clock later). ``rpt_tvalid`` changes only
-at a rising edge of ``core_clk``. It is 0 from the edge given above until
-the core domain has left reset. A beat offered on the link in the first
-cycle in which ``link_ready`` is 1 is taken normally.
+both sides. ``rpt_tvalid`` changes only at a rising edge of ``core_clk``.
+It is 0 from the edge given above until the core domain has left reset. A
+beat offered on the link in the first cycle in which ``link_ready`` is 1 is
+taken normally.
+
+The release latency of ``link_ready`` is counted in rising edges of
+``ing_clk``, from the first edge that sees the reset pin high. The figures
+hold at the stated clocks, with the other reset high since before the pin
+fell.
+
+============================= ====================== ======================
+Pin that rises                Simulated              In silicon
+============================= ====================== ======================
+``ing_rst_n``                 5th or 6th edge        5th to 8th edge
+``core_rst_n``                4th, 5th or 6th edge   4th to 8th edge
+============================= ====================== ======================
+
+The earliest edge follows from the synchronizer stages. After ``ing_rst_n``
+rises, the link domain's reset synchronizer takes two edges, the core reset
+request behind it two more, and the ready flop one, which gives the fifth
+edge. The FIFO's write pointer must be cleared as well, and that clear
+ends only after the read side has left reset: two ``core_clk`` synchronizer
+stages and one flop, then two ``ing_clk`` stages. Depending on the phase
+of the two clocks at the release, the clear ends at the third, fourth or
+fifth edge, and the ready flop follows one edge later. After ``core_rst_n``
+rises, the core reset request reaches the ready flop in two edges, so the
+clear alone sets the edge. For example, a release of ``ing_rst_n`` 0.05 ns
+after an ``ing_clk`` edge with the next ``core_clk`` edge 0.1 ns later gives
+the fifth edge, and a release just before an ``ing_clk`` edge with the next
+``core_clk`` edge 0.5 ns later gives the sixth. In silicon a synchronizer
+that resolves late can add an edge, and the worst case of the clear path is
+then the eighth edge. The bench's ``release`` test (run ``+test=reset,release
++seed=7``) releases each reset at 80 phases of the two clocks and checks
+the simulated column.
 
 Ordering
 --------

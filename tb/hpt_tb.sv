@@ -2046,6 +2046,126 @@ module hpt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Reset release
+
+  // ing_clk edge, counted from the first after the pin rises, at which
+  // link_ready rises
+  localparam int ING_RELEASE_FIRST = 5;
+  localparam int ING_RELEASE_LAST = 6;
+  localparam int CORE_RELEASE_FIRST = 4;
+  localparam int CORE_RELEASE_LAST = 6;
+
+  // A release just after an ing_clk edge with a core_clk edge close behind
+  // gives the shortest path through the FIFO clear, where a reset that
+  // skipped its synchronizer would show. The sweep must land there.
+  localparam real CLEAR_WINDOW_NS = 0.25;
+
+  int unsigned ing_release_edges[int];
+  int unsigned core_release_edges[int];
+  int unsigned releases_in_window = 0;
+
+  // Hold one reset low, then release it after_ing_ns after an ing_clk edge
+  // and within an eighth of a core_clk cycle around before_core_ns ahead of
+  // a core_clk edge. The clocks slip by 0.139 ns an ing_clk cycle, so such an
+  // edge comes within eight cycles.
+  task automatic release_at(bit core, real after_ing_ns, real before_core_ns);
+    real release_ns;
+    real core_edge_ns;
+    real miss;
+    real since_ing;
+    real to_core;
+    int unsigned searched;
+    int unsigned edges;
+    int first;
+    int last;
+    string pin;
+
+    pin = core ? "core_rst_n" : "ing_rst_n";
+    first = core ? CORE_RELEASE_FIRST : ING_RELEASE_FIRST;
+    last = core ? CORE_RELEASE_LAST : ING_RELEASE_LAST;
+
+    settle_off_edges();
+    if (core)
+      core_rst_n = 1'b0;
+    else
+      ing_rst_n = 1'b0;
+    #(reset_ns);
+
+    // an ing_clk edge with the wanted core_clk phase behind it
+    searched = 0;
+    do begin
+      @(posedge ing_clk);
+      release_ns = $realtime + after_ing_ns;
+      core_edge_ns = last_core_rise + core_ns * $ceil((release_ns - last_core_rise) / core_ns);
+      miss = core_edge_ns - release_ns - before_core_ns;
+      searched++;
+    end while ((miss > core_ns / 16.0 + 0.005 || miss < -core_ns / 16.0 - 0.005) && searched < 32);
+    if (searched >= 32)
+      fail($sformatf("no ing_clk edge found for a %s release %0.3f ns ahead of core_clk", pin, before_core_ns));
+
+    #(after_ing_ns);
+    settle_off_edges();
+    since_ing = $realtime - last_ing_rise;
+    to_core = last_core_rise + core_ns - $realtime;
+    if (core)
+      core_rst_n = 1'b1;
+    else
+      ing_rst_n = 1'b1;
+    if (!core && since_ing + to_core < CLEAR_WINDOW_NS)
+      releases_in_window++;
+
+    edges = 0;
+    do begin
+      @(posedge ing_clk);
+      edges++;
+      #0.05;
+    end while (link_ready !== 1'b1 && edges <= last);
+
+    if (link_ready !== 1'b1)
+      fail($sformatf("link_ready still low %0d ing_clk edges after %s rose %0.3f ns after an ing_clk edge and %0.3f ns before a core_clk edge, allowed %0d to %0d",
+                     edges, pin, since_ing, to_core, first, last));
+    else if (edges < first || edges > last)
+      fail($sformatf("link_ready rose at ing_clk edge %0d after %s rose %0.3f ns after an ing_clk edge and %0.3f ns before a core_clk edge, allowed %0d to %0d",
+                     edges, pin, since_ing, to_core, first, last));
+    if (verbose)
+      $display("%s released %0.3f ns after ing_clk and %0.3f ns before core_clk: link_ready at edge %0d",
+               pin, since_ing, to_core, edges);
+    if (core)
+      core_release_edges[edges]++;
+    else
+      ing_release_edges[edges]++;
+  endtask
+
+  task automatic test_release();
+    real after_ing[10] = '{0.01, 0.05, 0.1, 0.15, 0.3, 0.5, 0.7, 0.9, 1.1, 1.24};
+    consumer_mode = CONSUMER_READY;
+    ing_release_edges.delete();
+    core_release_edges.delete();
+    releases_in_window = 0;
+
+    // each reset against every phase of both clocks
+    for (int core = 0; core < 2; core++)
+      foreach (after_ing[i])
+        for (int j = 0; j < 8; j++) begin
+          release_at(core == 1, after_ing[i], (j + 0.5) * core_ns / 8.0);
+          link_idle(2);
+        end
+
+    $display("ing_rst_n released just after ing_clk with core_clk close behind: %0d times", releases_in_window);
+    if (releases_in_window == 0)
+      fail("no ing_rst_n release fell just after an ing_clk edge with a core_clk edge close behind");
+    foreach (ing_release_edges[n])
+      $display("ing_rst_n released: link_ready at edge %0d %0d times", n, ing_release_edges[n]);
+    foreach (core_release_edges[n])
+      $display("core_rst_n released: link_ready at edge %0d %0d times", n, core_release_edges[n]);
+
+    // the block still works after the sweep
+    reset_expectations();
+    check_core_reset_state("after the release sweep");
+    expect_reg(REG_ID, ID_VALUE);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Registers
 
   int unsigned filler_sent = 0;
@@ -3233,6 +3353,7 @@ module hpt_tb;
       "repeat": test_repeat();
       "alternate": test_alternate();
       "reset": test_reset();
+      "release": test_release();
       "registers": test_registers();
       "bist": test_bist();
       "bist_fault": test_bist_fault();

@@ -5,9 +5,9 @@ The block runs from one 0.7 V supply. VDD and VSS enter through bump pads
 above the block, come down a dense M8 and M9 grid, and reach the cells and
 register files through M7 to M1. The base grid is uniform over the L, and
 the few places where it was not enough get local straps and vias of their
-own. The figures on this page come from run 09's layout (commit
-``825d445``, whose flow is the current one) and from the commands named
-beside them. The power table behind them is that of run 09's sign-off run.
+own. The figures on this page come from run 10 (``make signoff`` on commit
+``6b4b112``), whose layout is that of run 07, and from the commands named
+beside them. The power table behind them is that of run 10's sign-off run.
 
 Grid
 ----
@@ -134,7 +134,7 @@ rebuild must match a shape of the final layout exactly (layer or via, shape
 type and box), or the script stops. The rebuild is then the final grid less
 exactly the shapes that the hot-spot step added, and those are listed. The
 cells, their placement and the signal wires are those of the final layout.
-On run 09's layout all 56,846 shapes of the rebuild were found among the
+On run 10's layout all 56,846 shapes of the rebuild were found among the
 62,001 of the final layout. ``make ir-map-base-fault`` takes one M8 strap
 out of a copy of the final DEF and passes only if the script refuses it.
 
@@ -239,7 +239,7 @@ What the figures rest on
 * Standard-cell power is from the typical corner (TT, 0.7 V) of the kit's
   Liberty, with activity from a gate-level run without delays, so glitch
   power is left out.
-* Switching power uses the extracted parasitics of run 09's sign-off run
+* Switching power uses the extracted parasitics of run 10's sign-off run
   (its typical SPEF). The grid analysis itself reads only the supply wiring
   of the DEF, with the platform's layer and via resistances, and for M8 and
   M9 the extraction rules' values, since the platform gives those two
@@ -251,19 +251,21 @@ What the figures rest on
   not counted, and nor is dynamic drop.
 
 The sign-off command's own ir check counts each register file at its
-Liberty power plus 2.0 mW, about 7.0 mW (5.0 mW in run 09's power table),
+Liberty power plus 2.0 mW, about 7.0 mW (5.0 mW in run 10's power table),
 so it sees 98.2 mW in all. That check is the stricter one, and its figures
 rest on the register files' typical-only Liberty, so they are estimates.
-In run 09 it read 1.698% on VDD (11.9 mV, at a clock buffer of slice 0 at (99.7, 93.7)
+In run 10 it read 1.698% on VDD (11.9 mV, at a clock buffer of slice 0 at (99.7, 93.7)
 um) and 1.437% on VSS (10.1 mV, at the clock tap of slice 1's entry table),
 against the specification's 2.28% at the window's power.
 
 Timing on the final grid
 ------------------------
 
-*To be filled from the closing run.* On the final grid, run ``<run>`` met
-setup with a worst slack of ``<setup>`` at SS and hold with ``<hold>`` at
-FF, in the sign-off command's timing.
+On the final grid, run 10 met setup with a worst slack of +97.3 ps at SS
+(``core_clk``, functional mode) and hold with +9.7 ps at FF, in the
+sign-off command's timing with extracted parasitics. The local straps took
+no track from the crossbar under the inside corner (*Run 10: closing run
+and Release 1.0*).
 
 Commands
 --------
@@ -272,8 +274,10 @@ Commands
 Command                     What it does
 =========================== ============================================================
 ``make ir-map``             the map of ``POWER_DEF`` in ``build/power/ir``, with the 3%
-                            check (one of the own checks of ``make signoff``)
+                            check
 ``make ir-map-final``       the same map of the final layout, in ``build/power/ir_final``
+                            (one of the own checks of ``make signoff``, as are the next
+                            two)
 ``make ir-map-base``        the final layout on its base grid alone, and its map, in
                             ``build/power/base`` and ``build/power/ir_base``
 ``make ir-hot-spots``       the tile table before and after the local fixes

@@ -20,6 +20,7 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 07   ``1817a27``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
 08   ``0aa6ecc``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
 09   ``825d445``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
+10   ``6b4b112``  release            +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run10_closing_release.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -30,6 +31,9 @@ synthesis is of ``bdc1bab``. Runs 03 and 04 built the RTL of ``c11929f``
 with the flow of ``619d0e6``.
 
 Run 07 used the frozen outline before it was committed in ``0aa6ecc``.
+Run 10 is the closing run and the release run: ``make signoff`` on a clean
+checkout, which gave SIGNOFF PASS, and ``signoff run --release`` on its
+build. Its layout is byte for byte that of run 07.
 Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.

@@ -1,0 +1,56 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``hpt_top`` is the frozen RTL of commit ``c4efdd7`` laid out
+with the flow of commit ``6b4b112``. A clean checkout of that commit
+rebuilds every result with ``make signoff``, which gave ``SIGNOFF PASS hpt_top: 28 passed`` with every own check passing
+in run 10, and ``signoff run signoff/hpt_top.toml --release`` on the same
+build gave ``SIGNOFF PASS hpt_top: 29 passed``, the lock check included.
+
+Hand-off contents
+~~~~~~~~~~~~~~~~~
+
+Every view is built from the final database into ``build/views`` and none
+is committed.
+
+======================================= ==================== ==================================
+Deliverable                             Make target          Files
+======================================= ==================== ==================================
+GDS, final netlist, DEF                 ``make views``       ``hpt_top.gds``, ``hpt_top.v``,
+                                                             ``hpt_top.def``
+abstract for the top level's layout     ``make views``       ``hpt_top.lef``
+timing abstract, each mode and corner   ``make views``       ``hpt_top.{func,shift}.{slow,fast}.lib``
+parasitics, each corner                 ``make views``       ``hpt_top.{slow,fast}.spef``
+constraints, each mode                  ``make views``       ``hpt_top.{func,shift}.sdc``
+power-virus IR map, both rails          ``make ir-map-final``, ``doc/pictures/ir_*.png``,
+                                        ``ir-map-base``,     ``build/power/ir_hot_spots.csv``
+                                        ``ir-hot-spots``
+memory BIST on the final netlist        ``make check-bist``, logs in ``build/checks/bist`` and
+                                        ``check-gls-timed``  ``build/gls/run``
+======================================= ==================== ==================================
+
+The sources of the constraints are ``constraints/hpt_top.func.sdc`` and
+``constraints/hpt_top.shift.sdc``. The integration notes describe each view,
+how it was made and how it was checked.
+
+Release run
+~~~~~~~~~~~
+
+Run 10 (*Run 10: closing run and Release 1.0*) rebuilt synthesis to GDS
+from an empty build folder, and its final DEF is byte for byte that of
+run 07. Its main figures: setup slack +97.3 ps at SS and hold +9.7 ps at
+FF, in both modes; 48,225 placed cells, 2.15% SLVT and 51.9% utilization
+over the L; no router or DRC violation; IR drop 1.04% on VDD and 1.13% on
+VSS at 1.25 times the composed virus (project map, limit 3%) and 1.70% and
+1.44% in the sign-off command's own check (limit 2.28%); 26 of 30 mutants
+caught; the timing models within 3.3 ps of flat timing. The pictures in
+``doc/pictures`` were drawn again from its build and came out identical to
+the committed ones.
+
+Open items
+~~~~~~~~~~
+
+The README lists the known weaknesses. None of them is a failing check.

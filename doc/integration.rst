@@ -231,18 +231,18 @@ with the model and once flat from ``hpt_top.v`` and that corner's SPEF.
 Each pin's worst setup and hold slack at the top registers must agree within
 5 ps, and a pin timed on one side only fails. The largest differences were:
 
-============ ====== ============== ============ ========== ============
-Mode, corner Check  Pin            Model        Flat       Difference
-============ ====== ============== ============ ========== ============
-func, SS     setup  ``core_rst_n`` 1,127.5 ps   1,130.8 ps -3.3 ps
-func, SS     hold   ``rpt_tready`` -182.0 ps    -180.8 ps  -1.2 ps
-func, FF     setup  ``core_rst_n`` 1,123.3 ps   1,126.3 ps -3.0 ps
-func, FF     hold   ``rpt_tready`` -105.3 ps    -104.2 ps  -1.2 ps
-shift, SS    setup  ``scan_out[7]`` 8,985.7 ps  8,987.7 ps -2.0 ps
-shift, SS    hold   ``scan_in[5]``  -140.9 ps   -139.8 ps  -1.2 ps
-shift, FF    setup  ``scan_out[7]`` 9,339.0 ps  9,340.6 ps -1.6 ps
-shift, FF    hold   ``scan_in[2]``  -109.4 ps   -108.3 ps  -1.2 ps
-============ ====== ============== ============ ========== ============
+============ ====== ================ =========== =========== ==========
+Mode, corner Check  Pin              Model       Flat        Difference
+============ ====== ================ =========== =========== ==========
+func, SS     setup  ``core_rst_n``   1,127.5 ps  1,130.8 ps  -3.3 ps
+func, SS     hold   ``rpt_tready``   -182.0 ps   -180.8 ps   -1.2 ps
+func, FF     setup  ``core_rst_n``   1,123.3 ps  1,126.3 ps  -3.0 ps
+func, FF     hold   ``rpt_tready``   -105.3 ps   -104.2 ps   -1.2 ps
+shift, SS    setup  ``scan_out[7]``  8,985.7 ps  8,987.7 ps  -2.0 ps
+shift, SS    hold   ``scan_in[5]``   -140.9 ps   -139.8 ps   -1.2 ps
+shift, FF    setup  ``scan_out[7]``  9,339.0 ps  9,340.6 ps  -1.6 ps
+shift, FF    hold   ``scan_in[2]``   -109.4 ps   -108.3 ps   -1.2 ps
+============ ====== ================ =========== =========== ==========
 
 A negative difference means that the model is pessimistic. The largest,
 3.3 ps at ``core_rst_n``, is the wire delay of that port net, which the flat

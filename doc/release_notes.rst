@@ -16,21 +16,22 @@ Hand-off contents
 Every view is built from the final database into ``build/views`` and none
 is committed.
 
-======================================= ==================== ==================================
-Deliverable                             Make target          Files
-======================================= ==================== ==================================
-GDS, final netlist, DEF                 ``make views``       ``hpt_top.gds``, ``hpt_top.v``,
-                                                             ``hpt_top.def``
-abstract for the top level's layout     ``make views``       ``hpt_top.lef``
-timing abstract, each mode and corner   ``make views``       ``hpt_top.{func,shift}.{slow,fast}.lib``
-parasitics, each corner                 ``make views``       ``hpt_top.{slow,fast}.spef``
-constraints, each mode                  ``make views``       ``hpt_top.{func,shift}.sdc``
-power-virus IR map, both rails          ``make ir-map-final``, ``doc/pictures/ir_*.png``,
-                                        ``ir-map-base``,     ``build/power/ir_hot_spots.csv``
-                                        ``ir-hot-spots``
-memory BIST on the final netlist        ``make check-bist``, logs in ``build/checks/bist`` and
-                                        ``check-gls-timed``  ``build/gls/run``
-======================================= ==================== ==================================
+========================================== ========================== ==========================================
+Deliverable                                Make target                Files
+========================================== ========================== ==========================================
+GDS, final netlist, DEF                    ``make views``             ``hpt_top.gds``, ``hpt_top.v``,
+                                                                      ``hpt_top.def``
+abstract for the top level's layout        ``make views``             ``hpt_top.lef``
+timing abstract, each mode and corner      ``make views``             ``hpt_top.func.slow.lib`` and the other
+                                                                      three models
+parasitics, each corner                    ``make views``             ``hpt_top.slow.spef``, ``hpt_top.fast.spef``
+constraints, each mode                     ``make views``             ``hpt_top.func.sdc``, ``hpt_top.shift.sdc``
+power-virus IR map, both rails             ``make ir-map-final``,     ``doc/pictures/ir_*.png``,
+                                           ``make ir-map-base``,      ``build/power/ir_hot_spots.csv``
+                                           ``make ir-hot-spots``
+memory BIST on the final netlist           ``make check-bist``,       logs in ``build/checks/bist`` and
+                                           ``make check-gls-timed``   ``build/gls/run``
+========================================== ========================== ==========================================
 
 The sources of the constraints are ``constraints/hpt_top.func.sdc`` and
 ``constraints/hpt_top.shift.sdc``. The integration notes describe each view,

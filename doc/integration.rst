@@ -145,8 +145,12 @@ Full scan uses eight chains, stitched by placement. ``scan_in[n]`` to
 chains 1 to 7 hold the ``core_clk`` flops (1,316 each), so no chain crosses
 the two trees. The kit's scan flop has only an inverted output, so a chain
 inverts once per flop. Shift with ``scan_mode`` and ``scan_en`` at 1 and
-the tester's clock on both clock pins. ``make check-scan`` traces the chains
-in the final netlist and shifts patterns through all eight.
+the tester's clock on both clock pins, and capture with ``scan_en`` at 0
+and ``scan_mode`` still at 1. ``make check-scan`` traces the chains in the
+final netlist and shifts patterns through all eight. ``make
+check-scan-capture`` loads a random state through the chains, gives one
+capture edge and compares all 9,987 unloaded flops with the synthesized
+netlist given the same state and inputs (eight patterns).
 
 The memory BIST runs through the link's register interface. Write
 ``CTRL.track_enable`` to 0, wait until ``STATUS`` shows the ingress idle,

@@ -110,6 +110,13 @@ orders its write slots against the next update's read addresses, which are
 known a cycle ahead, keeps each pending write with its mask, and merges the
 pending fields over every word that it reads.
 
+The engine reads a word only when the update needs it. A miss that takes
+a never-used entry (while fewer than 128 are allocated) has no bucket yet.
+Its count starts from 0, so the engine reads neither its entry word nor a
+bucket for it, and the relink loop starts at the head bucket, whose
+pointer is a flop. The enables that skip those reads only save power, and a
+test at the ports cannot tell them from extra reads.
+
 Report
 ------
 

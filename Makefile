@@ -686,7 +686,7 @@ ci-equivalence-fault: $(CI_EQUIV)/passed
 # sign-off run's power/instances.tsv. Units still come from our own table.
 
 .PHONY: power-virus ir-map ir-map-one-bump ir-map-final ir-map-base ir-map-base-fault ir-hot-spots \
-  ir-pictures ir-pictures-base check-vt check-vt-fault
+  ir-pictures ir-pictures-base ir-map-old ir-hot-spots-old ir-pictures-old oldgrid-fault check-vt check-vt-fault
 
 POWER := $(BUILD)/power
 POWER_DEF ?= $(BUILD)/placed.def
@@ -730,14 +730,15 @@ $(POWER)/virus.txt: $(POWER_UPDATE) $(POWER_REPORT) $(POWER)/update.tsv flow/pow
 	  --out $@ --instances $(POWER)/virus.tsv
 
 # IR drop of both rails at IR_SCALE times the virus
-# $(call ir_map,DIR,BUMPS,DEF,LABEL) runs the analysis and the map, with BUMPS
-# pads a rail if given, on DEF instead of POWER_DEF if given
+# $(call ir_map,DIR,BUMPS,DEF,LABEL,OPTIONS) runs the analysis and the map, with
+# BUMPS pads a rail if given, on DEF instead of POWER_DEF if given, and with
+# further OPTIONS of the map script
 ir_map = mkdir -p $(1) && \
   { $(power_env) $(if $(3),POWER_DEF=$(abspath $(3))) IR_DIR=$(abspath $(1)) IR_POWER=$(abspath $(POWER)/virus.tsv) \
     IR_COLUMN=virus_w IR_SCALE=$(IR_SCALE) IR_BUMPS=$(2) \
     $(power_tool) flow/ir_map.tcl > $(1)/ir_map.log 2>&1 || $(call power_log,$(1)/ir_map.log); } && \
   python3 flow/ir_map.py --dir $(1) --log $(1)/ir_map.log --limit $(IR_LIMIT_PCT) --hot $(IR_HOT_PCT) \
-    --scale $(IR_SCALE) --virus $(POWER)/virus.txt --label "$(or $(4),$(IR_SCALE) X VIRUS WORST)"
+    --scale $(IR_SCALE) --virus $(POWER)/virus.txt --label "$(or $(4),$(IR_SCALE) X VIRUS WORST)" $(5)
 
 ir-map: $(POWER)/virus.txt
 	@$(call ir_map,$(POWER)/ir)
@@ -816,6 +817,66 @@ ir-map-base-fault: $(IR_DEF)
 	@grep -m1 "^Base grid: .* not in the final layout" $(POWER)/base_fault/log || \
 	  { tail -3 $(POWER)/base_fault/log; echo "$@ FAIL: the script failed for another reason"; exit 1; }
 	@echo "$@ PASS: the base grid refused a final layout without one of its straps"
+
+# the final layout on the grid of before run 05
+# The old grid is the "before" of the hot-spot table, so its map reports the
+# limit without failing on it. It must still run and read, or the target
+# fails. The second variant adds today's M7 straps over the register files
+# to the old grid, to tell that change apart from the denser M8 and M9.
+IR_OLD := $(POWER)/old
+IR_OLD_M7 := $(POWER)/old_m7
+
+ir-map-old ir-hot-spots-old ir-pictures-old: POWER_DEF = $(IR_DEF)
+
+$(IR_OLD)/hpt_top.def: IR_OLD_MACRO_M7 = 0
+$(IR_OLD_M7)/hpt_top.def: IR_OLD_MACRO_M7 = 1
+$(IR_OLD)/hpt_top.def $(IR_OLD_M7)/hpt_top.def: $(IR_DEF) flow/ir_old_grid.tcl flow/power_setup.tcl flow/bumps.tcl
+	@mkdir -p $(@D)
+	@POWER_DEF=$(abspath $<) IR_OLD_DEF=$(abspath $@) IR_OLD_MACRO_M7=$(IR_OLD_MACRO_M7) \
+	  $(power_tool) flow/ir_old_grid.tcl > $@.log 2>&1 || { grep "^Old grid" $@.log; $(call power_log,$@.log); }
+	@grep "^Old grid" $@.log
+
+$(POWER)/ir_old/map.txt: IR_MAP_DEF = $(IR_OLD)/hpt_top.def
+$(POWER)/ir_old/map.txt: IR_MAP_LABEL = OLD GRID WORST
+$(POWER)/ir_old_m7/map.txt: IR_MAP_DEF = $(IR_OLD_M7)/hpt_top.def
+$(POWER)/ir_old_m7/map.txt: IR_MAP_LABEL = OLD GRID M7 WORST
+$(POWER)/ir_old/map.txt: $(IR_OLD)/hpt_top.def
+$(POWER)/ir_old_m7/map.txt: $(IR_OLD_M7)/hpt_top.def
+$(POWER)/ir_old/map.txt $(POWER)/ir_old_m7/map.txt: $(POWER)/virus.txt flow/ir_map.tcl flow/ir_map.py flow/power_setup.tcl
+	@mkdir -p $(@D) && rm -f $@
+	@($(call ir_map,$(@D),,$(IR_MAP_DEF),$(IR_MAP_LABEL),--report-limit)) > $(@D)/map.new; status=$$?; cat $(@D)/map.new; \
+	  [ $$status -eq 0 ] && mv $(@D)/map.new $@
+
+ir-map-old: $(POWER)/ir_old/map.txt
+
+# every tile over IR_HOT_PCT on the old grid, with its drop after each change
+ir-hot-spots-old: $(POWER)/ir_old/map.txt $(POWER)/ir_old_m7/map.txt $(POWER)/ir_base/map.txt $(POWER)/ir_final/map.txt
+	@python3 flow/ir_map.py --dir $(POWER)/ir_old --log $(POWER)/ir_old/ir_map.log --limit $(IR_LIMIT_PCT) \
+	  --hot $(IR_HOT_PCT) --scale $(IR_SCALE) --label "OLD GRID WORST" --units $(POWER)/virus.tsv --report-limit \
+	  --m7 $(POWER)/ir_old_m7 --before $(POWER)/ir_base --after $(POWER)/ir_final --fixes $(IR_BASE)/removed.csv \
+	  --old-table $(POWER)/ir_hot_spots_old.csv > $(POWER)/ir_hot_spots_old.txt; status=$$?; \
+	  sed -n '/^Old grid hot spots/,$$p' $(POWER)/ir_hot_spots_old.txt; grep "ir-map FAIL" $(POWER)/ir_hot_spots_old.txt; exit $$status
+
+ir-pictures-old: $(POWER)/ir_old/map.txt
+	@mkdir -p $(IR_PICTURES)
+	cp $(POWER)/ir_old/VDD.png $(IR_PICTURES)/ir_vdd_old.png
+	cp $(POWER)/ir_old/VSS.png $(IR_PICTURES)/ir_vss_old.png
+
+# The old grid must be refused for a final layout that lacks one of the M5
+# straps that the two grids share, since it would then add wiring that the
+# layout does not have.
+oldgrid-fault: $(IR_DEF)
+	@mkdir -p $(POWER)/old_fault
+	@awk '/^SPECIALNETS/ { grid = 1 } grid && !done && / NEW M5 120 \+ SHAPE STRIPE / { done = 1; next } { print }' \
+	  $< > $(POWER)/old_fault/final.def
+	@! cmp -s $< $(POWER)/old_fault/final.def || { echo "$@ FAIL: no M5 strap to take out"; exit 1; }
+	@if POWER_DEF=$(abspath $(POWER)/old_fault/final.def) IR_OLD_DEF=$(abspath $(POWER)/old_fault/hpt_top.def) \
+	  IR_OLD_MACRO_M7=0 $(power_tool) flow/ir_old_grid.tcl > $(POWER)/old_fault/log 2>&1; then \
+	  echo "$@ FAIL: the old grid was drawn on a layout that lacks one of its straps"; exit 1; \
+	fi
+	@grep -m1 "^Old grid: shapes below M8 missing from the final layout" $(POWER)/old_fault/log || \
+	  { tail -3 $(POWER)/old_fault/log; echo "$@ FAIL: the script failed for another reason"; exit 1; }
+	@echo "$@ PASS: the old grid refused a final layout without one of its straps"
 
 # SLVT share of the standard cells
 check-vt: $(VT_DESIGN)

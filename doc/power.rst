@@ -126,6 +126,16 @@ hatched. A hot tile would be framed in black.
 The same layout on the base grid alone, VDD above and VSS below
 (``make ir-pictures-base``).
 
+.. image:: pictures/ir_vdd_old.png
+   :alt: VDD drop of the final layout on the grid of before run 05
+
+.. image:: pictures/ir_vss_old.png
+   :alt: VSS drop of the final layout on the grid of before run 05
+
+The same layout on the old grid, VDD above and VSS below
+(``make ir-pictures-old``). The three hot tiles are framed. The pad pins
+are thin here, because the old M9 straps were 1.6 um wide every 10 um.
+
 The base layout is made by ``flow/ir_base_grid.tcl`` from a copy of the
 final DEF. It removes the supply wiring and pad pins and draws them again
 with ``flow/pdn.tcl``, the grid generator and ``flow/bumps.tcl``, which are
@@ -141,32 +151,68 @@ out of a copy of the final DEF and passes only if the script refuses it.
 Results
 -------
 
-At 1.25 times the composed virus (``make ir-map-final`` and
-``make ir-map-base``):
+At 1.25 times the composed virus (``make ir-map-final``, ``make ir-map-base``
+and ``make ir-hot-spots-old``):
 
-================= ================= ================= ============== ===================
-Grid              VDD worst         VSS worst         Tiles over     At the window's
-                                                      2.7%           power, VDD and VSS
-================= ================= ================= ============== ===================
-base grid alone   2.100% (14.7 mV)  1.643% (11.5 mV)  0              1.599%, 1.251%
-final             1.037% (7.26 mV)  1.127% (7.89 mV)  0              0.789%, 0.858%
-================= ================= ================= ============== ===================
+===================== ================= ================= ============== ===================
+Grid                  VDD worst         VSS worst         Tiles over     At the window's
+                                                          2.7%           power, VDD and VSS
+===================== ================= ================= ============== ===================
+old grid              3.286% (23.0 mV)  2.757% (19.3 mV)  3              2.501%, 2.099%
+old grid, M7 straps   3.286% (23.0 mV)  2.771% (19.4 mV)  5              2.501%, 2.110%
+over the macros
+base grid alone       2.100% (14.7 mV)  1.643% (11.5 mV)  0              1.599%, 1.251%
+final                 1.037% (7.26 mV)  1.127% (7.89 mV)  0              0.789%, 0.858%
+===================== ================= ================= ============== ===================
 
 The final grid leaves 1.96 points of margin to the 3% limit on VDD and 1.87
 on VSS. At the window's power the limit is 2.4 r = 2.28%. The worst final
 points are in slice 0's channel at (99.4, 88.8) um on VDD, and on VSS the
-clock tap of slice 1's entry table at (16.1, 32.4) um.
+clock tap of slice 1's entry table at (16.1, 32.4) um. The old grid is held
+to no limit, because it is the state before the fixes.
 
 Hot spots
 ---------
 
-No tile is over 2.7% on either rail, before or after the local fixes, so
+No tile is over 2.7% on either rail on the final grid or on the base grid
+alone. The hot spots are found on the old grid instead, which
+``make ir-hot-spots-old`` draws under today's layout (see *The old grid*
+below). It lists every tile over 2.7% there, with its drop after each change
+of run 05 (``build/power/ir_hot_spots_old.csv``). The changes are taken in
+this order: M7 straps over the register files (+M7), then the denser M8 and
+M9, which together make the base grid, then the local fixes. Power is that
+of the tile's instances at 1.25 times the virus, and drops are in percent of
+0.7 V. Clock counts the clock tree's buffers, the register files' clock taps
+and the clock gates. A tile is named by its lower-left corner and is 10 um
+square, except on the top row, which ends at the die's edge (115.56 um).
+
+========== ====== ==================== ===== ===== ===== ==== ===== ===== ===== ===== ================
+Tile (um)  Unit   Nearest macro        Macro Clock Logic Rail Old   +M7   Base  Final Cleared by
+                                       mW    mW    mW
+========== ====== ==================== ===== ===== ===== ==== ===== ===== ===== ===== ================
+(90, 110)  slice0 slice 0 entry table  0.297 0.034 0.021 VDD  3.291 3.284 2.102 0.799 denser M8 and M9
+(100, 110) slice0 slice 0 bucket table 0.149 0.034 0.030 VDD  3.117 3.109 1.927 0.769 denser M8 and M9
+(10, 30)   slice1 slice 1 entry table  0.041 0.086 0.166 VSS  2.757 2.763 1.581 1.127 denser M8 and M9
+========== ====== ==================== ===== ===== ===== ==== ===== ===== ===== ===== ================
+
+Each tile is hot on one rail only, and the other rail stays under 1.9%
+there. The two VDD tiles are slice 0's entry and bucket tables against the
+notch, whose nearest VDD pads are at y = 67 um. The VSS tile holds the clock
+tap of slice 1's entry table at (16.1, 32.4) um, which is also the worst VSS
+point of the final map.
+
+The M7 straps over the register files do little on the old M8 and M9. VDD
+falls by less than 0.01 points, and VSS rises by up to 0.16 points in the
+south arm, because the grid generator then stops the core's M7 straps at
+each macro's halo instead of running them across the macro. On that grid
+two more tiles read 2.77% on VSS, (210, 30) and (220, 30) at slice 3's entry
+and bucket tables. The denser M8 and M9 clear every hot tile, and the local
+fixes then take them under 1.2%.
+
+The local fixes were placed where the base grid is worst.
 ``make ir-hot-spots`` lists the three worst tiles of each rail on the base
-grid instead (``build/power/ir_hot_spots.csv``). Power is that of the
-tile's instances at 1.25 times the virus, and drops are in percent of
-0.7 V. Clock counts the clock tree's
-buffers, the register files' clock taps and the clock gates. The fix column
-gives the local fixes that touch the tile.
+grid, before and after the fixes (``build/power/ir_hot_spots.csv``). The fix
+column gives the local fixes that touch the tile.
 
 ========== ====== ==================== ===== ===== ===== ====== ===== ====== ===== ======================
 Tile (um)  Unit   Nearest macro        Macro Clock Logic VDD    VDD   VSS    VSS   Fix in the tile
@@ -182,10 +228,8 @@ Tile (um)  Unit   Nearest macro        Macro Clock Logic VDD    VDD   VSS    VSS
                                                                                    straps
 ========== ====== ==================== ===== ===== ===== ====== ===== ====== ===== ======================
 
-A tile is named by its lower-left corner and is 10 um square, except on the
-top row, which ends at the die's edge (115.56 um). The worst VDD tiles are
-at slice 0's tables against the notch, whose nearest VDD pads are at
-y = 67 um. The VDD mesh cuts their drop by more than half. Each of the
+The VDD mesh cuts the drop of slice 0's two tiles against the notch by
+more than half. Each of the
 worst VSS tiles holds a register file's clock tap. Slice 2's bucket-table
 tile has tap straps and no mesh, and falls from 1.649% to 0.711%. The
 (10, 30) tile keeps the most drop on VSS, because its tap has no VSS strap
@@ -194,16 +238,50 @@ of its own.
 The old grid
 ------------
 
-Before run 05 the M8 and M9 straps were 1.6 um wide every 10 um, no M7
-straps ran over the register files, and there were no local fixes. The
-map then found 3 tiles over 2.7%, with 3.27% on VDD and 2.67% on VSS
-(placement parasitics, the RTL of commit ``b1a69f3``). Since VSS stayed
-under 2.7%, all three were VDD tiles, at the register files farthest from
-a VDD pad. The run record does not keep their positions. The denser M8 and
-M9 grid with the M7 straps over the macros cleared them (2.09% and 1.69%
-on the base grid alone, no hot tile), and the local meshes and tap straps
-then brought the map to 0.90% and 1.21%. The details are in the run record
-*Run 05: power grid for the static IR limit*.
+Before run 05 the M8 and M9 straps were 1.6 um wide every 10 um, one of each
+rail in a pitch, no M7 straps ran over the register files, and there were
+no local fixes. ``flow/ir_old_grid.tcl`` draws that grid on a copy of the
+final DEF in the same way as the base grid. It removes the supply wiring and
+pad pins, runs the old grid's commands, which are written out in the script,
+and then ``flow/bumps.tcl``. The cells, their placement and the signal wires
+are those of the final layout. So the figures are today's placement under
+the old grid, and not run 05's own layout, whose RTL differed. The power
+table is that of run 10 (``build/power/virus.tsv``), and every other basis
+of the figures is as listed below.
+
+The script stops unless every row has a VDD and a VSS rail along its whole
+length, every M4 supply pin of a register file has vias up to M5 of its net,
+both nets are connected, and every shape below M8 lies on the final
+layout's own supply wiring. The exception is M7 near the register files,
+where the old grid runs the core's M7 straps across the macros, with their
+vias to M6, and today's grid stops them at the halo. These 198 shapes must
+still lie on a track of the final layout's M7 straps. Signal wires near the
+macros were routed around today's straps and may cross the longer ones,
+which does not change the analysis, since it reads only the supply wiring.
+On run 10's layout ``make ir-map-old`` prints::
+
+  Old grid: 198 M7 straps and M6 to M7 vias near the register files differ, the rest below M8 in the final layout
+  Old grid: 1612 rows with both rails, every register file supply pin fed by 6 vias or more, 55461 shapes:
+  VDD M1 806, M2 806, M3 5021, M5 115, M6 22, M7 23, M8 11, M9 23, V1 806, V2 5021, V3 5021, V4 8189,
+  V5 1058, V6 374, V7 181, V8 181; VSS M1 807, M2 807, M3 5064, M5 115, M6 22, M7 22, M8 11, M9 22,
+  V1 807, V2 5064, V3 5064, V4 8232, V5 1051, V6 363, V7 176, V8 176
+
+(the summary is one line in the log, broken here). ``make oldgrid-fault``
+takes one M5 strap out of a copy of the final DEF and passes only if the
+script refuses it.
+
+Run 05 found 3 tiles over 2.7%, with 3.27% on VDD and 2.67% on VSS, on its
+own layout with placement parasitics and the RTL of commit ``b1a69f3``.
+Today's layout gives 3.29% on VDD, within 0.02 points, and VDD hot spots
+at the same register files. VSS reads 2.76%, 0.09 points more, so one of
+today's three hot tiles is a VSS tile and only two are VDD tiles. Run 05's
+record does not keep its tiles, so the two maps can't be compared tile by
+tile. Both the placement and the power table differ: run 05's power came
+from its placed layout with placement parasitics, and ours from run 10's
+routed layout with extracted parasitics. The VSS tile sits only 0.06 points
+over the hot level, so a small change is enough to move it across. The
+details of the grid change are in the run record *Run 05: power grid for
+the static IR limit*.
 
 Power virus
 -----------
@@ -286,6 +364,15 @@ Command                     What it does
 ``make ir-map-one-bump``    passes only if the map fails with one pad a rail
 ``make ir-map-base-fault``  passes only if the base grid is refused for a final layout
                             that lacks one of its M8 straps
+``make ir-map-old``         the final layout on the old grid and its map, in
+                            ``build/power/old`` and ``build/power/ir_old``, reported
+                            against the limit but not failed on it
+``make ir-hot-spots-old``   the old grid's hot tiles through each change, with the
+                            old grid with M7 straps over the macros in
+                            ``build/power/old_m7`` and ``build/power/ir_old_m7``
+``make ir-pictures-old``    ``doc/pictures/ir_vdd_old.png`` and ``ir_vss_old.png``
+``make oldgrid-fault``      passes only if the old grid is refused for a final layout
+                            that lacks one of its M5 straps
 =========================== ============================================================
 
 The pictures are generated by ``flow/ir_map.py`` and committed.

@@ -441,6 +441,94 @@ def compare(before, after, fixes, hot_pct, count, path):
               f"  {row['vss_before_pct']:>10} {row['vss_after_pct']:>6}  {row['fix']}")
 
 
+# old grid against today's
+
+STEPS = (("m7", "M7 straps over the macros"), ("base", "denser M8 and M9"), ("final", "local fixes"))
+
+
+def tile_facts(tiles, place, fixes):
+    """Box, main unit, nearest macro, power by class and local fixes of one tile."""
+    meshes, taps = fixes
+    x0, y0, x1, y1 = tiles.box(place)
+    centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+    nearest = min(tiles.macros, key=lambda name: math.hypot(
+        max(tiles.macros[name][0] - centre[0], 0, centre[0] - tiles.macros[name][2]),
+        max(tiles.macros[name][1] - centre[1], 0, centre[1] - tiles.macros[name][3])))
+    counts = tiles.unit_cells.get(place, {})
+    units = {unit: number for unit, number in counts.items() if unit not in ("other", "tap", "clock")}
+    unit = max(units, key=units.get) if units else (max(counts, key=counts.get) if counts else "")
+    local = [f"{rail} mesh" for rail, box in meshes if box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3]]
+    straps = sum(1 for rail, box in taps if box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3])
+    if straps:
+        local.append(f"{straps} tap straps")
+    return {
+        "x0_um": f"{x0:.0f}", "y0_um": f"{y0:.0f}", "x1_um": f"{x1:.0f}", "y1_um": f"{y1:.0f}",
+        "unit": unit, "nearest_macro": macro_label(nearest),
+        "macro_mw": f"{tiles.power['macro'][place] * 1e3:.3f}",
+        "clock_mw": f"{tiles.power['clock'][place] * 1e3:.3f}",
+        "logic_mw": f"{tiles.power['logic'][place] * 1e3:.3f}",
+        "local": local,
+    }
+
+
+def compare_old(old, grids, fixes, hot_pct, count, path):
+    """Tiles over the hot level on the old grid, with their drop after each change and the change that cleared them."""
+    hot = old.hot(hot_pct)
+    selected = [((row, column), "hot") for row, column in zip(*np.nonzero(hot))]
+    if not selected:
+        for rail in RAILS:
+            order = np.argsort(-np.nan_to_num(old.drops[rail], nan=-1.0), axis=None)
+            for flat in order[:count]:
+                selected.append((tuple(int(value) for value in np.unravel_index(flat, hot.shape)), f"worst {rail}"))
+
+    table = []
+    for place, reason in selected:
+        facts = tile_facts(old, place, fixes)
+        local = facts.pop("local")
+        row = {"selection": reason, **facts}
+        cleared = []
+        for rail in RAILS:
+            value = old.drop(rail, place)
+            row[f"{rail.lower()}_old_pct"] = "" if value is None else f"{value:.3f}"
+            for key, _ in STEPS:
+                step = grids[key].drop(rail, place)
+                row[f"{rail.lower()}_{key}_pct"] = "" if step is None else f"{step:.3f}"
+            if value is None or value <= hot_pct:
+                continue
+            for key, label in STEPS:
+                step = grids[key].drop(rail, place)
+                if step is None:
+                    raise MapError(f"tile {facts['x0_um']}, {facts['y0_um']} has no {rail} drop in the {key} map")
+                if step <= hot_pct:
+                    if key == "final":
+                        label = " and ".join(local) if local else "local fixes outside the tile"
+                    cleared.append(f"{rail}: {label}")
+                    break
+            else:
+                cleared.append(f"{rail}: not cleared")
+        row["cleared_by"] = "; ".join(cleared) if cleared else "not hot"
+        row["fix_in_tile"] = " and ".join(local) if local else "none"
+        table.append(row)
+
+    with open(path, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=list(table[0]))
+        writer.writeheader()
+        writer.writerows(table)
+
+    print(f"Old grid hot spots over {hot_pct:g}%: {int(hot.sum())}, table in {path}")
+    if not hot.any():
+        print(f"  none on the old grid, so its {count} worst tiles of each rail are listed")
+    print(f"  {'tile (um)':<22} {'unit':<8} {'nearest macro':<24} {'macro':>6} {'clock':>6} {'logic':>6}"
+          f"  {'VDD old':>7} {'+M7':>6} {'base':>6} {'final':>6}  {'VSS old':>7} {'+M7':>6} {'base':>6} {'final':>6}"
+          f"  cleared by")
+    for row in table:
+        print(f"  ({row['x0_um']}, {row['y0_um']})-({row['x1_um']}, {row['y1_um']})".ljust(24)
+              + f" {row['unit']:<8} {row['nearest_macro']:<24} {row['macro_mw']:>6} {row['clock_mw']:>6}"
+              f" {row['logic_mw']:>6}  {row['vdd_old_pct']:>7} {row['vdd_m7_pct']:>6} {row['vdd_base_pct']:>6}"
+              f" {row['vdd_final_pct']:>6}  {row['vss_old_pct']:>7} {row['vss_m7_pct']:>6} {row['vss_base_pct']:>6}"
+              f" {row['vss_final_pct']:>6}  {row['cleared_by']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="folder of the analysis")
@@ -457,6 +545,10 @@ def main():
     parser.add_argument("--fixes", help="shapes of the local fixes, as the base grid script lists them")
     parser.add_argument("--table", help="hot-spot table to write, before against after")
     parser.add_argument("--worst", type=int, default=3, help="tiles of each rail in the table if none is hot")
+    parser.add_argument("--report-limit", action="store_true", help="report the limit without failing on it")
+    parser.add_argument("--old-table", help="hot-spot table of the old grid in --dir, against --m7, --before and --after")
+    parser.add_argument("--m7", help="folder of the old grid's analysis with M7 straps over the macros")
+    parser.add_argument("--after", help="folder of the final layout's analysis")
     args = parser.parse_args()
 
     if args.table and not (args.before and args.fixes and args.units):
@@ -542,7 +634,26 @@ def main():
             print(f"ir-map FAIL: {error}")
             return 1
 
+    if args.old_table:
+        try:
+            grids = {}
+            for key, folder in (("m7", args.m7), ("base", args.before), ("final", args.after)):
+                if not folder:
+                    raise MapError("an old-grid table needs --m7, --before, --after, --fixes and --units")
+                grids[key] = Map(folder, f"{folder}/ir_map.log", args.tile, args.supply)
+                if grids[key].die != tiles.die or (grids[key].rows, grids[key].columns) != (tiles.rows, tiles.columns):
+                    raise MapError(f"{folder} is not the same outline as {args.dir}")
+            if not (args.fixes and units is not None):
+                raise MapError("an old-grid table needs --m7, --before, --after, --fixes and --units")
+            compare_old(tiles, grids, read_fixes(args.fixes), args.hot, args.worst, args.old_table)
+        except MapError as error:
+            print(f"ir-map FAIL: {error}")
+            return 1
+
     over = [rail for rail in RAILS if summary[rail][0] > args.limit]
+    if over and args.report_limit:
+        print(f"ir-map REPORT: {' and '.join(over)} over the limit of {args.limit:g}%, which this map is not held to")
+        return 0
     if over:
         print(f"ir-map FAIL: {' and '.join(over)} over the limit of {args.limit:g}%")
         return 1

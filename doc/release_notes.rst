@@ -27,11 +27,15 @@ timing abstract, each mode and corner      ``make views``             ``hpt_top.
 parasitics, each corner                    ``make views``             ``hpt_top.slow.spef``, ``hpt_top.fast.spef``
 constraints, each mode                     ``make views``             ``hpt_top.func.sdc``, ``hpt_top.shift.sdc``
 power-virus IR map, both rails             ``make ir-map-final``,     ``doc/pictures/ir_*.png``,
-                                           ``make ir-map-base``,      ``build/power/ir_hot_spots.csv``
-                                           ``make ir-hot-spots``
+                                           ``make ir-map-base``,      ``build/power/ir_hot_spots.csv``,
+                                           ``make ir-hot-spots``,     ``build/power/ir_hot_spots_old.csv``
+                                           ``make ir-hot-spots-old``
 memory BIST on the final netlist           ``make check-bist``,       logs in ``build/checks/bist`` and
                                            ``make check-gls-timed``   ``build/gls/run``
 ========================================== ========================== ==========================================
+
+The old grid's map (``make ir-hot-spots-old``) was added after the release
+run and made on run 10's build. ``make signoff`` does not run it.
 
 The sources of the constraints are ``constraints/hpt_top.func.sdc`` and
 ``constraints/hpt_top.shift.sdc``. The integration notes describe each view,

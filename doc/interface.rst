@@ -2,9 +2,14 @@ Suilven-HPT interface
 =====================
 
 Suilven-HPT counts page accesses that the memory controller sends on its
-link and reports the 64 hottest 4 KB pages of each epoch on a 64-bit
-AXI4-Stream port. This page gives everything that can be seen at the ports
-and registers, at the level of detail that a testbench needs. The
+link and reports the hottest 4 KB pages of each epoch, 64 at most, on a
+64-bit AXI4-Stream port. This page gives everything that can be seen at the
+ports and registers, at the level of detail that a testbench needs. It
+describes release 1.1, which is release 1.0 with ECO 1. ECO 1 added the
+``REPORT_LEN`` register. With ``REPORT_LEN`` at its reset value of 64 the
+block behaves in functional mode as release 1.0 did, except that index
+0x06 now reads 64 where it read 0. In shift mode the scan chains are
+longer (see the integration notes). The
 parameter ``SLICES`` is 4 in the delivered block, and the figures below are
 for four slices unless a formula is given.
 
@@ -69,7 +74,7 @@ one-beat packets and are never sent between a header and its last beat.
 Beat            Bits              Content
 =============== ================= =================================================
 header          [63:60]           0xA
-                [55:48]           page count N, which is min(64, monitored pages)
+                [55:48]           page count N, which is min(``REPORT_LEN``, monitored pages)
                 [31:0]            epoch number (0 for the first report after reset)
 page, first     [63:60]           0xB
                 [33:32]           slice that held the page
@@ -115,7 +120,8 @@ counted records in the epoch, and count is at least that number.
 A report lists pages in non-increasing count order. Within one slice, pages
 of equal count come in the reverse order of reaching that count (the last
 to reach it first). Across slices the larger count goes first, and on equal
-counts the lower slice first. The report stops after 64 pages.
+counts the lower slice first. The report stops after N pages, so it lists
+the N hottest pages in that order.
 
 Epochs
 ------
@@ -126,8 +132,26 @@ every record already accepted finish, including held records, and sends
 the report. After the report's last beat has been handed to the output
 stage, every slice is cleared and counting resumes. While a report is in
 progress, an epoch end from either source is ignored, so two epoch ends
-close together give one report. A report of 64 pages keeps the block
-frozen for at least 130 core cycles.
+close together give one report.
+
+The block is frozen (``STATUS`` bit 0 reads 1) from the cycle after it
+takes the epoch end until the report's last beat has been handed to the
+output stage, plus one cycle to clear the slices. While the consumer takes
+every beat at once, that is
+
+    freeze = D + 8 + 2N core cycles,
+
+where D is the drain, the cycles until every record already accepted has
+retired (14 or 15 at the full link rate with pages spread evenly, and 1
+when the block is idle), 8 cycles cover the slices' first offers, the
+header and the clear, and each page takes two beats. A stalled consumer
+adds its stall cycles. At the full link rate a report of 64 pages freezes
+the block for about 150 cycles, and one of 16 pages for about 54.
+
+Firmware that moves only a few pages each epoch can lower ``REPORT_LEN``
+to shorten the freeze. Each page left out saves two cycles, and at the
+full link rate the link brings 0.889 records a cycle, so a report of 16
+pages in place of 64 saves 96 cycles and about 85 freeze drops per epoch.
 
 The epoch timer counts core cycles while ``CTRL.timer_enable`` and
 ``CTRL.track_enable`` are 1, ``EPOCH_LEN`` is not 0 and no report is in
@@ -194,6 +218,7 @@ Index  Name                 Access Reset        Fields
 0x03   EPOCH                ro     0            reports sent since reset
 0x04   BIST_CTRL            rw     0            write [0] = 1 to start; read [0] busy, [1] done, [2] fail, [3] rejected
 0x05   BIST_FAIL            ro     0            bit 3s + m set when macro m of slice s failed
+0x06   REPORT_LEN           rw     0x0000_0040  most pages in a report, 0 to 64 (added by ECO 1)
 0x07   ID                   ro     0x4850_5401  block identifier
 0x08   STAT_RECORDS         ro     0            records counted
 0x09   STAT_DROP_QUEUE      ro     0            queue drops
@@ -205,7 +230,22 @@ Index  Name                 Access Reset        Fields
 ====== ==================== ====== ============ ======================================================
 
 ``track_filter`` selects the records that are tracked: 0 and 3 take all,
-1 only reads and 2 only writes. In ``BIST_FAIL`` the macros are numbered 0
+1 only reads and 2 only writes. A write of ``REPORT_LEN`` stores the value written, or 64 if the value is
+larger (a write of 0xFFFF_FFFF reads back as 64). A report carries N =
+min(``REPORT_LEN``, monitored pages) pages, at most 64. A value of 0 gives
+a report that is the header alone, with N = 0 and ``rpt_tlast`` on the
+header. The block takes ``REPORT_LEN`` in the cycle in which it takes an
+epoch end, so a write shows in the readback at once and applies to every
+report whose epoch end is taken after it. A write packet sent ahead of an
+epoch-end packet on the link therefore applies to that epoch's report,
+unless the epoch timer has already ended the epoch. A write during a
+report, or while an epoch is closing, leaves that report unchanged and
+applies from the next one. Whether a write applies to a report that the
+timer ends within a few cycles of the write's arrival depends on the
+FIFO's crossing, so that order is free, and the header's N shows which
+value was used.
+
+In ``BIST_FAIL`` the macros are numbered 0
 (tag store), 1 (entry table) and 2 (bucket table). The statistics counters
 wrap at 2^32. A clear and an increment in the same cycle leave the counter
 at 0.
@@ -322,6 +362,12 @@ a register read during a report                  answered after the report's las
 a register read between an epoch end and the     order free: answered before the header if the
 report's header                                  stream has room first, else after the report
 a register write during a report                 takes effect at once; the report is not changed
+a ``REPORT_LEN`` write while an epoch closes     read back at once; applies from the next report
+or during a report
+a ``REPORT_LEN`` write, then an epoch-end        the report uses the new value, unless the timer
+packet                                           ended the epoch first
+a ``REPORT_LEN`` write and a timer epoch end     order free: the header's N shows which value applied
+within a few cycles
 an epoch end during an epoch end or a report     ignored, one report is sent
 an epoch end during the BIST                     ignored
 a BIST start with tracking enabled or in traffic rejected (``BIST_CTRL.rejected``), tables untouched

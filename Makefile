@@ -13,6 +13,18 @@ RESULTS := $(WORK_HOME)/results/asap7/hpt_top/base
 REPORTS := $(WORK_HOME)/reports/asap7/hpt_top/base
 NETLIST := $(WORK_HOME)/synth/hpt_top.synth.v
 
+# The checks and views read one level's layout: release 1.0's by default,
+# ECO 1's when make passes the ECO1_LEVEL variables below.
+LEVEL_ODB ?= $(BUILD)/final.odb
+LEVEL_DIR ?= $(WORK_HOME)/final
+TB_DIR ?= tb
+
+# ECO 1 builds in a folder of its own
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_NETLIST := $(ECO1)/synth/hpt_top.synth.v
+ECO1_EDITS := $(ECO1)/edits.json
+
 # The netlist comes from our own synthesis step, so the flow is told that
 # its synthesis results are up to date.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -168,8 +180,8 @@ $(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl constraints/hpt_
 
 CROSSBAR ?= $(BUILD)/crossbar
 CROSSBAR_GRT_ODB ?= $(BUILD)/grt.odb
-CROSSBAR_FINAL_ODB ?= $(BUILD)/final.odb
-CROSSBAR_SPEF ?= $(BUILD)/signoff/hpt_top/parasitics/SS.spef
+CROSSBAR_FINAL_ODB ?= $(LEVEL_ODB)
+CROSSBAR_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 
 # $(call crossbar_run,STAGE,ODB) runs one session of the report
 crossbar_run = CROSSBAR_STAGE=$(1) CROSSBAR_ODB=$(2) CROSSBAR_SPEF=$(CROSSBAR_SPEF) CROSSBAR_DIR=$(abspath $(CROSSBAR)) \
@@ -233,7 +245,7 @@ check-floorplan-fault: $(BUILD)/placed.odb
 # into build/views: layout, abstract and netlist, SPEF for each corner, a
 # Liberty model for each mode and corner, and the constraints of each mode.
 
-.PHONY: views views-layout views-timing views-sdc views-check views-check-fault \
+.PHONY: views views-1.0 views-level views-layout views-timing views-sdc views-check views-check-fault \
   views-timing-check views-timing-check-fault
 
 VIEWS := $(BUILD)/views
@@ -244,7 +256,7 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_top.$(corner).spef)
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode).,$(VIEW_CORNERS)))
 VIEW_MODELS := $(foreach case,$(VIEW_CASES),$(VIEWS)/hpt_top.$(case).lib)
 
-views: views-layout views-timing views-sdc
+views-level: views-layout views-timing views-sdc
 views-layout: $(addprefix $(VIEWS)/hpt_top.,gds def lef v)
 views-timing: $(VIEW_MODELS) $(VIEW_SPEFS)
 views-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/hpt_top.$(mode).sdc)
@@ -253,11 +265,11 @@ views-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/hpt_top.$(mode).sdc)
 view_log = { tail -5 $(1); echo "see $(1)"; false; }
 
 # layout, abstract and netlist
-$(VIEWS)/hpt_top.gds $(VIEWS)/hpt_top.def: $(VIEWS)/hpt_top.%: $(FINAL_DIR)/hpt_top.%
+$(VIEWS)/hpt_top.gds $(VIEWS)/hpt_top.def: $(VIEWS)/hpt_top.%: $(LEVEL_DIR)/hpt_top.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/hpt_top.lef $(VIEWS)/hpt_top.v &: $(BUILD)/final.odb flow/views_layout.tcl
+$(VIEWS)/hpt_top.lef $(VIEWS)/hpt_top.v &: $(LEVEL_ODB) flow/views_layout.tcl
 	@mkdir -p $(VIEW_WORK)
 	VIEW_ODB=$< VIEW_LEF=$(VIEWS)/hpt_top.lef VIEW_NETLIST=$(VIEWS)/hpt_top.v \
 	  $(PLACE_ROUTE) -exit flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1 || $(call view_log,$(VIEW_WORK)/layout.log)
@@ -298,7 +310,7 @@ $(VIEW_WORK)/hpt_top.%.sdc: constraints/hpt_top.%.sdc
 	sed -E '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@ || { rm $@; false; }
 
-$(VIEWS)/hpt_top.%.spef: $(BUILD)/final.odb flow/views_parasitics.tcl
+$(VIEWS)/hpt_top.%.spef: $(LEVEL_ODB) flow/views_parasitics.tcl
 	@mkdir -p $(VIEW_WORK)
 	VIEW_ODB=$< VIEW_SPEF=$@ \
 	  $(PLACE_ROUTE) -exit flow/views_parasitics.tcl > $(VIEW_WORK)/$*.spef.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.spef.log)
@@ -307,14 +319,14 @@ $(VIEWS)/hpt_top.%.spef: $(BUILD)/final.odb flow/views_parasitics.tcl
 view_mode = $(word 1,$(subst ., ,$*))
 view_corner = $(word 2,$(subst ., ,$*))
 
-$(VIEWS)/hpt_top.%.lib: $(BUILD)/final.odb $(VIEW_SPEFS) $(addprefix $(VIEW_WORK)/hpt_top.,$(addsuffix .sdc,$(VIEW_MODES))) flow/views_timing.tcl
+$(VIEWS)/hpt_top.%.lib: $(LEVEL_ODB) $(VIEW_SPEFS) $(addprefix $(VIEW_WORK)/hpt_top.,$(addsuffix .sdc,$(VIEW_MODES))) flow/views_timing.tcl
 	VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_ODB=$< VIEW_SPEF=$(VIEWS)/hpt_top.$(view_corner).spef \
 	  VIEW_SDC=$(VIEW_WORK)/hpt_top.$(view_mode).sdc VIEW_LIBERTY=$@ \
 	  $(PLACE_ROUTE) -exit flow/views_timing.tcl > $(VIEW_WORK)/$*.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.log)
 
 # constraints of each mode, as read on the routed block
-$(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(BUILD)/final.odb $(VIEWS)/hpt_top.slow.spef flow/views_sdc.tcl
-	VIEW_MODE_SDC=$< VIEW_ODB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/hpt_top.slow.spef VIEW_SDC=$@ \
+$(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(LEVEL_ODB) $(VIEWS)/hpt_top.slow.spef flow/views_sdc.tcl
+	VIEW_MODE_SDC=$< VIEW_ODB=$(LEVEL_ODB) VIEW_SPEF=$(VIEWS)/hpt_top.slow.spef VIEW_SDC=$@ \
 	  $(PLACE_ROUTE) -exit flow/views_sdc.tcl > $(VIEW_WORK)/$*.sdc.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.sdc.log)
 
 # models against flat timing
@@ -576,7 +588,7 @@ check-scan-capture-fault: $(filter $(CHECKS)/placed.v $(CHECKS)/final.v,$(SCAN_C
 # Each step prints its time. Coverage is in CI_SIGNOFF_ONLY since the RTL
 # freeze.
 
-.PHONY: ci ci-signoff ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
+.PHONY: ci ci-signoff ci-eco1 ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
 
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_FUNC_SDC ?= constraints/hpt_top.func.sdc
@@ -596,6 +608,7 @@ ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,check-tools)
 	$(call ci_step,ci-signoff)
+	$(call ci_step,ci-eco1)
 	$(call ci_step,place)
 	$(call ci_step,ci-checks)
 	$(call ci_step,ci-equivalence)
@@ -613,15 +626,21 @@ ci:
 	@echo "ci: all steps passed"
 
 # sign-off runs
-# $(call ci_signoff,OPTIONS,LOG,VERDICTS) passes only on one of VERDICTS
-# (as PARTIAL|OPEN) on the last line, with exit 0.
-ci_signoff = @mkdir -p $(BUILD); signoff run signoff/hpt_top.toml $(1) > $(2) 2>&1; status=$$?; \
+# $(call ci_signoff,OPTIONS,LOG,VERDICTS[,CONFIG]) passes only on one of
+# VERDICTS (as PARTIAL|OPEN) on the last line, with exit 0.
+ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) $(1) > $(2) 2>&1; status=$$?; \
   cat $(2); verdict=$$(tail -1 $(2) | grep -oE '^SIGNOFF [A-Z]+'); \
   echo "$$status $$verdict" | grep -qxE '0 SIGNOFF ($(3))' || \
     { echo "ci: $${verdict:-no verdict} with exit $$status, not SIGNOFF $(3)"; exit 1; }
 
 ci-signoff:
 	$(call ci_signoff,--only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff-ci,$(BUILD)/signoff-ci.txt,PARTIAL|OPEN)
+
+# ECO 1's RTL and bench, on the patched copy
+CI_ECO1_ONLY ?= lock,design,bench
+
+ci-eco1: $(ECO1_SRC)/patched
+	$(call ci_signoff,--only $(CI_ECO1_ONLY) --out $(BUILD)/signoff-ci-eco1,$(BUILD)/signoff-ci-eco1.txt,PARTIAL|OPEN,signoff/hpt_top_eco1.toml)
 
 ci-early: $(BUILD)/placed.def
 	$(call ci_signoff,--early $< --out $(BUILD)/signoff-early,$(BUILD)/signoff-early.txt,PARTIAL)
@@ -713,8 +732,8 @@ $(POWER)/netlist.v: $(POWER_DEF) flow/power_setup.tcl flow/power_netlist.tcl
 	$(power_env) POWER_NETLIST=$@ $(power_tool) flow/power_netlist.tcl > $@.log 2>&1 || $(call power_log,$@.log)
 
 $(POWER)/update.vcd $(POWER)/report.vcd: $(POWER)/%.vcd: $(POWER)/netlist.v $(CHECKS)/cells/cells.f $(MACRO_MODEL) \
-    tb/hpt_model.sv tb/hpt_tb.sv flow/power_window.sv
-	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODEL) $< tb/hpt_model.sv tb/hpt_tb.sv flow/power_window.sv; } > $(POWER)/$*.f
+    $(TB_DIR)/hpt_model.sv $(TB_DIR)/hpt_tb.sv flow/power_window.sv
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODEL) $< $(TB_DIR)/hpt_model.sv $(TB_DIR)/hpt_tb.sv flow/power_window.sv; } > $(POWER)/$*.f
 	$(CHECK_SIM_NETLIST) -f $(POWER)/$*.f --top hpt_tb +test=workload +window=$* +dump=$@ > $(POWER)/$*.sim.log 2>&1 || \
 	  $(call power_log,$(POWER)/$*.sim.log)
 	@! grep -m5 -E '^(ERROR|BENCH FAIL)' $(POWER)/$*.sim.log || { rm -f $@; false; }
@@ -756,7 +775,7 @@ ir-map-one-bump: $(POWER)/virus.txt
 # The base layout is the final one with its supply wiring rebuilt by pdn.tcl
 # and bumps.tcl alone. The script refuses a rebuild that is not wholly part
 # of the final layout, and lists the shapes that the rebuild leaves out.
-IR_DEF ?= $(FINAL_DIR)/hpt_top.def
+IR_DEF ?= $(LEVEL_DIR)/hpt_top.def
 IR_BASE := $(POWER)/base
 IR_PICTURES := doc/pictures
 
@@ -917,20 +936,106 @@ check-bist-idle-fault: $(POWER)/netlist.v $(POWER)/update.f flow/gated_clock_act
 	@echo "$@ PASS: the check refused it"
 
 # ---------------------------------------------------------------------------
-# Whole sign-off
-# make signoff builds the layout from whatever build/ holds (everything, in a
-# clean checkout), runs the sign-off command on it, and then the project's
-# own checks on the final netlist and layout. Every check runs even when an
-# earlier one fails, and the target fails if any did or if the verdict is
-# SIGNOFF FAIL or ERROR. SIGNOFF OPEN means every miss is on the pending list.
+# ECO 1: the report-length register
+# Release 1.0's RTL, bench, constraints and layout scripts stay as they are,
+# and make final still rebuilds its database. make eco1 applies
+# eco/eco1.patch to a copy of rtl/ and tb/, synthesizes the copy with the
+# project's synthesis script, compares the two synthesized netlists, and
+# changes the routed release 1.0 database into build/eco1.
 
-.PHONY: signoff
+.PHONY: eco1 eco1-src eco1-synth eco1-edits
+
+RELEASE_NETLIST := $(BUILD)/checks/final.v
+ECO1_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(ECO1_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+eco1-src: $(ECO1_SRC)/patched
+eco1-synth: $(ECO1_NETLIST)
+eco1-edits: $(ECO1_EDITS)
+
+# patched copy of the RTL and bench
+$(ECO1)/stamps/src: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*.sv tb/*.sv)) eco/eco1.patch,)
+
+$(ECO1_SRC)/patched: $(ECO1)/stamps/src
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1.patch > $(ECO1)/patch.log 2>&1 || { cat $(ECO1)/patch.log; false; }
+	@touch $@
+
+# synthesis of the patched copy
+$(ECO1)/stamps/synth: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*.sv)) eco/eco1.patch tools/synth.tcl constraints/hpt_top.func.sdc,$(SYNTHESIS) $(NUM_CORES))
+
+$(ECO1_NETLIST): $(ECO1)/stamps/synth $(ECO1_SRC)/patched
+	@mkdir -p $(@D)
+	NUM_CORES=$(NUM_CORES) $(SYNTHESIS) $@ $(ECO1_SRC)/rtl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	python3 flow/unit_cells.py $@ | tee $(@D)/units.txt
+
+# registers whose input function changed, and their new cones
+$(ECO1_EDITS): $(ECO1_NETLIST) $(NETLIST) $(RELEASE_NETLIST) eco/cones.py
+	python3 eco/cones.py --old $(NETLIST) --new $(ECO1_NETLIST) --routed $(RELEASE_NETLIST) \
+	  --liberty $(ECO1_LIBERTY) --out $@ > $(ECO1)/edits.txt 2>&1 || { tail -5 $(ECO1)/edits.txt; false; }
+	@tail -1 $(ECO1)/edits.txt
+
+# the ECO on the routed release 1.0 database, then fill, DEF and GDS
+ECO1_WORK := $(CURDIR)/$(ECO1)/flow
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/hpt_top/base
+ECO1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+
+$(ECO1)/stamps/layout: $(BUILD)/final.odb $(ECO1_EDITS) FORCE
+	$(call hash_inputs,$(BUILD)/final.odb $(ECO1_EDITS) eco/eco1.tcl flow/config.mk flow/layer_rc.tcl tools/tools.mk,$(NUM_CORES))
+
+$(ECO1)/final.odb: $(ECO1)/stamps/layout
+	rm -rf $(ECO1_WORK) $(ECO1)/final && mkdir -p $(ECO1_RESULTS) $(ECO1)/final
+	cp $(BUILD)/final.odb $(ECO1_RESULTS)/1_release.odb
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/1_release.sdc
+	ECO_EDITS=$(abspath $(ECO1)/edits.tcl) $(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
+	cp $(ECO1_RESULTS)/1_release.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ECO1_RESULTS)/eco1_grt.odb $(ECO1)/grt.odb
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1)/final/hpt_top.def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1)/final/hpt_top.gds
+	cp $(ECO1_RESULTS)/6_final.odb $@
+
+$(ECO1)/final/hpt_top.def $(ECO1)/final/hpt_top.gds $(ECO1)/grt.odb: $(ECO1)/final.odb ;
+
+eco1: $(ECO1)/final.odb
+
+# The checks, views and sign-off of ECO 1 run in a make of their own with
+# these variables, so every target reads the ECO's layout, RTL and bench.
+ECO1_LEVEL = LEVEL_ODB=$(ECO1)/final.odb LEVEL_DIR=$(ECO1)/final CHECKS=$(ECO1)/checks POWER=$(ECO1)/power \
+  VIEWS=$(ECO1)/views GLS=$(ECO1)/gls CROSSBAR=$(ECO1)/crossbar CROSSBAR_GRT_ODB=$(ECO1)/grt.odb \
+  SIGNOFF_CONFIG=signoff/hpt_top_eco1.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_eco1 SIGNOFF_LOG=$(BUILD)/signoff-eco1 \
+  RTL_DIR=$(ECO1_SRC)/rtl TB_DIR=$(ECO1_SRC)/tb SCAN_REFERENCE=$(ECO1_NETLIST)
+
+# hand-off views: ECO 1's by default, release 1.0's on request
+views: eco1
+	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb views-level
+
+views-1.0: views-level
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# make signoff builds release 1.0 and ECO 1 from whatever build/ holds
+# (everything, in a clean checkout), and runs the sign-off command on each
+# level and then the project's own checks on that level's final netlist and
+# layout. Every check runs even when an earlier one fails, and the target
+# fails if any did or if a verdict is SIGNOFF FAIL or ERROR. SIGNOFF OPEN
+# means every miss is on the pending list.
+
+.PHONY: signoff signoff-1.0 signoff-eco1 signoff-level
 
 SIGNOFF_CORES ?= 6
+SIGNOFF_CONFIG := signoff/hpt_top.toml
 SIGNOFF_OUT := $(BUILD)/signoff/hpt_top
+SIGNOFF_LOG := $(BUILD)/signoff
 FINAL_NETLIST := $(CHECKS)/final.v
-FINAL_DEF := $(FINAL_DIR)/hpt_top.def
-OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
+FINAL_DEF := $(LEVEL_DIR)/hpt_top.def
+OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(LEVEL_ODB)" \
   "check-reset-x RESET_X_NETLIST=$(FINAL_NETLIST)" \
   "check-scan SCAN_NETLIST=$(FINAL_NETLIST)" \
   "check-scan-capture SCAN_CAPTURE_NETLIST=$(FINAL_NETLIST)" \
@@ -945,25 +1050,39 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(BUILD)/final.odb" \
   views-timing-check \
   check-gls-timed
 
-$(FINAL_NETLIST): $(BUILD)/final.odb
+$(FINAL_NETLIST): $(LEVEL_ODB)
 	@mkdir -p $(@D)
 	$(call CHECK_WRITE_NETLIST,$<,$@)
 
-signoff: final $(FINAL_NETLIST) views
+# one level: its layout, netlist and views must be built
+signoff-level:
 	@failed=0; \
-	signoff run signoff/hpt_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.txt 2>&1; \
-	status=$$?; tail -3 $(BUILD)/signoff.txt; \
-	verdict=$$(tail -1 $(BUILD)/signoff.txt | grep -oE '^SIGNOFF [A-Z]+'); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG).txt 2>&1; \
+	status=$$?; tail -3 $(SIGNOFF_LOG).txt; \
+	verdict=$$(tail -1 $(SIGNOFF_LOG).txt | grep -oE '^SIGNOFF [A-Z]+'); \
 	case "$$status $$verdict" in "0 SIGNOFF PASS"|"0 SIGNOFF OPEN") ;; *) failed=1 ;; esac; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory -o $(BUILD)/final.odb $$check > $(BUILD)/signoff.$${check%% *}.txt 2>&1; then \
+	  if $(MAKE) --no-print-directory -o $(LEVEL_ODB) $$check > $(SIGNOFF_LOG).$${check%% *}.txt 2>&1; then \
 	    echo "$${check%% *}: PASS"; \
 	  else \
-	    echo "$${check%% *}: FAIL, see $(BUILD)/signoff.$${check%% *}.txt"; failed=1; \
+	    echo "$${check%% *}: FAIL, see $(SIGNOFF_LOG).$${check%% *}.txt"; failed=1; \
 	  fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "signoff: $$verdict and every own check passed"; \
 	else echo "signoff: $${verdict:-no verdict}, or an own check failed"; exit 1; fi
+
+signoff-1.0: final $(FINAL_NETLIST) views-level
+	@$(MAKE) --no-print-directory -o $(BUILD)/final.odb signoff-level
+
+signoff-eco1: eco1
+	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb $(ECO1)/checks/final.v views-level
+	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb signoff-level
+
+signoff:
+	@failed=0; \
+	echo "== hpt_top (release 1.0)"; $(MAKE) --no-print-directory signoff-1.0 || failed=1; \
+	echo "== hpt_top_eco1 (release 1.1)"; $(MAKE) --no-print-directory signoff-eco1 || failed=1; \
+	[ $$failed -eq 0 ] && echo "signoff: both levels passed" || { echo "signoff: a level failed"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Timed gate-level simulation
@@ -982,7 +1101,7 @@ GLS_DIR ?= $(GLS)/run
 GLS_CORE_NS ?=
 GLS_NO_CHECKS := tests/gls/first_stages.txt
 
-$(GLS)/hpt_top.ss.sdf: $(BUILD)/final.odb $(wildcard $(GLS_SPEF)) constraints/hpt_top.func.sdc flow/gls_sdf.tcl
+$(GLS)/hpt_top.ss.sdf: $(LEVEL_ODB) $(wildcard $(GLS_SPEF)) constraints/hpt_top.func.sdc flow/gls_sdf.tcl
 	@mkdir -p $(@D)
 	@$(call need_file,check-gls-timed,$(GLS_SPEF))
 	GLS_ODB=$< GLS_SPEF=$(GLS_SPEF) GLS_SDC=constraints/hpt_top.func.sdc GLS_SDF=$@ \
@@ -1005,7 +1124,7 @@ check-gls-timed: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_ro
 	  > $(GLS_DIR)/sdf_edit.txt 2>&1 || { cat $(GLS_DIR)/sdf_edit.txt; echo "$@ FAIL: the SDF could not be edited"; exit 1; }
 	@tail -1 $(GLS_DIR)/sdf_edit.txt
 	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
-	  tb/hpt_model.sv tb/hpt_tb.sv; } > $(GLS_DIR)/hpt_tb.f
+	  $(TB_DIR)/hpt_model.sv $(TB_DIR)/hpt_tb.sv; } > $(GLS_DIR)/hpt_tb.f
 	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
 	  tests/bist/hpt_bist_tb.sv; } > $(GLS_DIR)/hpt_bist_tb.f
 	@failed=0; \
@@ -1018,5 +1137,5 @@ check-gls-timed: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_ro
 # the block's slow-corner paths. Without delays the netlist would pass.
 check-gls-timed-fault: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_routed.v
 	@$(call expect_refusal,$@,$(GLS)/fault.log,workload: FAIL.*timing violations,check-gls-timed \
-	  -o $(BUILD)/final.odb -o $(GLS)/hpt_top.ss.sdf -o $(GLS)/hpt_top_routed.v GLS_DIR=$(GLS)/fault GLS_CORE_NS=0.75)
+	  -o $(LEVEL_ODB) -o $(GLS)/hpt_top.ss.sdf -o $(GLS)/hpt_top_routed.v GLS_DIR=$(GLS)/fault GLS_CORE_NS=0.75)
 	@echo "$@ PASS: the check refused it"

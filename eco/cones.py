@@ -261,6 +261,18 @@ def clock_of(evaluator, name):
     return evaluator.driver.get(net, ("port", net))[0] if net not in evaluator.netlist.inputs else net
 
 
+def tcl(value):
+    """The edit list as a Tcl value, for the layout script."""
+    if isinstance(value, dict):
+        return " ".join(f"{{{key}}} {{{tcl(item)}}}" for key, item in sorted(value.items()))
+    if isinstance(value, list):
+        return " ".join(f"{{{tcl(item)}}}" for item in value)
+    text = str(value)
+    if any(char in text for char in "{}\\"):
+        raise SystemExit(f"cones: {text} cannot be written for Tcl")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesized netlist of the routed design")
@@ -405,6 +417,8 @@ def main():
              "changed": [f"{instance}/{pin}" for instance, pin in changed], "stats": stats}
     with open(args.out, "w") as out:
         json.dump(edits, out, indent=1, sort_keys=True)
+    with open(args.out.rsplit(".", 1)[0] + ".tcl", "w") as out:
+        out.write(f"set edits {{{tcl(edits)}}}\n")
     for instance, pin in changed:
         print(f"changed {instance}/{pin}")
     for flop in flops:

@@ -3,9 +3,9 @@ Suilven-HPT specification
 
 Suilven-HPT is the hot-page tracker of a CXL memory expander controller. It
 watches the memory requests that the controller's scheduler sends it on a
-64-bit link and, at the end of each epoch, reports the 64 hottest 4 KB pages
-with their counts, so that firmware can move them between the DRAM tier and
-the media tier. It is one flat block, ``hpt_top``, on ASAP7, with a 900 MHz
+64-bit link and, at the end of each epoch, reports the hottest 4 KB pages
+(64 at most, fewer if firmware asks) with their counts, so that firmware
+can move them between the DRAM tier and the media tier. It is one flat block, ``hpt_top``, on ASAP7, with a 900 MHz
 core clock, about 50,000 cells and twelve 128x64 register-file macros. What
 is seen at its ports and registers is given in the *Suilven-HPT interface*
 document. This page is the plan behind it: the units, the pipeline, the
@@ -124,13 +124,37 @@ At an epoch end the ingress drops new records, the accepted ones finish,
 and each slice walks its buckets from the tail and the entries of each
 bucket from its head. It offers one page at a time in non-increasing count
 order. The merge takes the largest offer (the lower slice on a tie) until
-64 pages are sent or the slices run out. Each page takes two stream beats,
+N pages are sent, where N = min(``REPORT_LEN``, monitored pages) and
+``REPORT_LEN`` (added by ECO 1) is at most 64. Each page takes two stream beats,
 and each slice prefetches its next offer within two cycles, so a full
 report leaves at one beat per cycle. The stream's output stage is a
 two-entry skid buffer. The live ``rpt_tready`` only loads the output flops
 at the pins, which must know at each edge whether their beat was taken,
 and the logic behind them sees a registered copy, so the consumer's late
 ready never reaches the merge.
+
+The report length is taken into ``pages_left`` in the cycle in which the
+merge takes the epoch end, so a register write during the drain or the
+report changes only the next report. In the first header cycle, in which
+no header can go out because the slices have not offered yet, the merge
+loads ``pages_left`` with the smaller of that length and the sum of the
+slices' entry counts. The header's N, its last-beat flag and the choice
+between the walk and the clear then read a register, and the sum's adder
+feeds only that load. Release 1.0 fed the header and the walk from the sum
+directly.
+
+The block is frozen from the cycle after the epoch end is taken until the
+cycle that clears the slices. With a consumer that takes every beat at
+once,
+
+    freeze = D + 8 + 2N core cycles,
+
+where D is the drain (1 cycle when the block is idle, 14 or 15 at the full
+link rate with pages spread evenly). The 8 cycles are 7 in the header
+state, of which 6 wait for the slices' first offers, and the clear. Each
+page takes two beats. At the full link rate N = 64 gives about 150 cycles,
+and N = 16 about 54. Since the link brings 0.889 records a cycle, each
+page left out of the report saves about 1.8 freeze drops.
 
 Clocks and resets
 -----------------
@@ -322,3 +346,21 @@ a start, while a run is active, in the cycle of the done flag and during
 reset, and at no other time, because the sequencer's flops hold their
 values between runs and an open gate would cost clock power under the
 virus.
+
+Changes after release 1.0
+-------------------------
+
+Release 1.1 is release 1.0 with ECO 1, which added ``REPORT_LEN`` (index
+0x06, reset value 64) and the report length above. Release 1.0's RTL,
+bench, constraints and layout scripts are frozen, so the change is a patch
+(``eco/eco1.patch``) that make applies to a copy of the RTL and bench, and
+a script on the routed release 1.0 database. The script finds the
+registers whose input function changed by comparing the two synthesized
+netlists, copies their new cones into the layout, removes the cells that
+the old cones leave unused, places the new cells between locked ones,
+hangs the new flops on the nearest leaf of their clock tree and stitches
+them into the nearest scan chain, and routes only the touched nets. The
+new flops are the seven bits of ``REPORT_LEN`` in ``hpt_regs``. The
+merge's changed cones are ``pages_left``, the state, the header's N field
+and the last-beat flags, and the register answers' low seven bits change
+in ``hpt_regs``.

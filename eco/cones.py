@@ -147,8 +147,9 @@ def leaf_value(label):
 class Evaluator:
     """Signatures of every net of a netlist over its leaves."""
 
-    def __init__(self, netlist, functions, inputs):
+    def __init__(self, netlist, functions, inputs, inverted=frozenset()):
         self.netlist = netlist
+        self.inverted = inverted
         self.functions = functions
         self.inputs = inputs
         self.driver = {}
@@ -182,7 +183,8 @@ class Evaluator:
             return MASK if leaf["value"] else 0
         if leaf["kind"] == "port":
             return leaf_value("port " + leaf["name"])
-        return leaf_value(f"pin {leaf['inst']} {leaf['pin']}")
+        value = leaf_value(f"pin {leaf['inst']} {leaf['pin']}")
+        return ~value & MASK if leaf["inst"] in self.inverted else value
 
     def signature(self, net):
         stack = [net]
@@ -323,12 +325,40 @@ def main():
             if point[0] in old.cells and clock_of(new_eval, point[0]) != clock_of(old_eval, point[0]):
                 raise SystemExit(f"cones: {point[0]} changed its clock")
 
-    # old nets by function, where the routed database still has their driver
+    # registers that the layout stores inverted
+    # Repair may store a register's complement and restore the polarity at
+    # its loads, so a routed register's output is compared with the
+    # synthesized one's until the set of inverted registers settles.
+    registers = sorted(name for name, (master, _) in routed.cells.items()
+                       if kind_of(master) == "flop" and name in old.cells)
+    stored_inverted = frozenset()
+    for _ in range(8):
+        routed_eval = Evaluator(routed, functions, inputs, stored_inverted)
+        found = set()
+        unmatched = []
+        for name in registers:
+            routed_d = routed_eval.signature(routed.cells[name][1]["D"])
+            old_d = old_eval.signature(old.cells[name][1]["D"])
+            if routed_d == ~old_d & MASK:
+                found.add(name)
+            elif routed_d != old_d:
+                unmatched.append(name)
+        if frozenset(found) == stored_inverted:
+            break
+        stored_inverted = frozenset(found)
+    else:
+        raise SystemExit("cones: the inverted registers did not settle")
+    if unmatched:
+        raise SystemExit(f"cones: {len(unmatched)} routed registers match neither polarity: {unmatched[:5]}")
+
+    # routed nets by function
+    # Port nets are left alone: the layout holds them fixed.
     reusable = {}
-    for net, (name, pin) in old_eval.driver.items():
-        if name not in routed.cells:
+    ports = set(routed.inputs + routed.outputs)
+    for net, (name, pin) in routed_eval.driver.items():
+        if net in ports or kind_of(routed.cells[name][0]) not in ("logic", "flop", "macro"):
             continue
-        signature = old_eval.signature(net)
+        signature = routed_eval.signature(net)
         ones = bin(signature).count("1")
         if ones < MIN_ONES or ones > PATTERNS - MIN_ONES:
             continue
@@ -339,6 +369,7 @@ def main():
     # copy the cones
     nets = {}
     cells = []
+    copied = set()
     reused = 0
     inverted = 0
 
@@ -372,6 +403,12 @@ def main():
                 leaf = new_eval.leaf[current]
                 if leaf["kind"] == "pin" and leaf["inst"] not in routed.cells and leaf["inst"] not in added_flops:
                     raise SystemExit(f"cones: leaf {leaf['inst']} is not in the routed database")
+                if leaf["kind"] == "pin" and leaf["inst"] in stored_inverted:
+                    nets[f"{current}_n"] = dict(leaf)
+                    nets[current] = {"kind": "new"}
+                    cells.append({"name": f"{args.prefix}{len(cells)}", "master": "INVx1_ASAP7_75t_R",
+                                  "pins": {"A": f"{current}_n", "Y": current}, "from": "inverted"})
+                    continue
                 nets[current] = dict(leaf)
                 continue
             if not new_eval.reaches(current, added_names) and boundary(current, new_eval.signature(current)):
@@ -379,6 +416,10 @@ def main():
             name, pin = new_eval.driver[current]
             master, pins = new.cells[name]
             nets[current] = {"kind": "new"}
+            # a cell with two outputs (a full adder) is copied once
+            if name in copied:
+                continue
+            copied.add(name)
             cells.append({"name": f"{args.prefix}{len(cells)}", "master": master, "pins": dict(pins), "from": name})
             for input_pin in inputs[master]:
                 if input_pin in pins:
@@ -391,6 +432,12 @@ def main():
         copy(net)
         if instance == "port":
             reconnect.append({"port": pin, "net": net})
+        elif instance in stored_inverted:
+            complement = f"{net}_inverted"
+            nets[complement] = {"kind": "new"}
+            cells.append({"name": f"{args.prefix}{len(cells)}", "master": "INVx1_ASAP7_75t_R",
+                          "pins": {"A": net, "Y": complement}, "from": "inverted register"})
+            reconnect.append({"inst": instance, "pin": pin, "net": complement})
         else:
             reconnect.append({"inst": instance, "pin": pin, "net": net})
     flops = []
@@ -412,6 +459,7 @@ def main():
 
     # cells that drive a net that is already an existing one are not needed
     stats = {"points": len(new_points), "changed_points": len(changed), "new_registers": len(flops),
+             "inverted_registers": len(stored_inverted),
              "new_cells": len(cells), "reused_nets": reused, "inverted_nets": inverted}
     edits = {"nets": nets, "cells": cells, "flops": flops, "reconnect": reconnect,
              "changed": [f"{instance}/{pin}" for instance, pin in changed], "stats": stats}

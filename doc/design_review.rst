@@ -257,3 +257,93 @@ rebuilt.
        only after that reset has crossed over, so pops stop first.
      - Edge monitors on the FIFO's two reset pins in every run, with
        resets at random phases in the ``reset`` runs.
+
+ECO 1 review
+------------
+
+Before the ECO 1 patch was written, a reader who had no part in the change
+worked cases through the requirements, the specification and the change's
+plan. Its eight findings are below. The fixes are in the patch and the
+release 1.1 documents, and the tests are in the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan named no test of the new register, so any of its meanings
+       (0, above 64, a write during a report) could be wrong and every
+       release 1.0 test would still pass at the reset value.
+     - Serious
+     - Seven directed tests of ``REPORT_LEN``, written from the interface,
+       and a reference model that takes the length with the epoch end.
+     - Bench tests ``report_len_values``, ``report_len_few``,
+       ``report_len_busy``, ``report_len_ahead``, ``report_len_readback``,
+       ``report_len_double`` and ``report_len_bist``.
+   * - E2
+     - The plan took the page count from the entry sum in the first header
+       cycle, while the header's N field and the last-beat flag read a
+       count register that was loaded one cycle later. The first header
+       cycle then saw the previous report's count.
+     - Serious
+     - ``pages_left`` takes ``REPORT_LEN`` with the epoch end and, in the
+       first header cycle, the smaller of itself and the entry sum. The
+       header, the last-beat flag and the walk read only ``pages_left``.
+     - ``report_len_few`` (fewer monitored pages than the length, a
+       stalling consumer) and ``walk_pace``.
+   * - E3
+     - The plan said that a write always applies to the report of an epoch
+       that the timer ends after it. The write crosses the link FIFO, so a
+       write and a timer end a few cycles apart can meet in either order.
+     - Minor
+     - The interface states that order as free, with the header's N as
+       the record of the value that applied.
+     - ``report_len_ahead`` (a write 22 cycles ahead of the timer end
+       applies, one 3 cycles ahead does not, and the value switches once
+       in between).
+   * - E4
+     - The plan said that at its reset value the block is release 1.0 at
+       every port. Index 0x06 now reads 64 where it read 0, and in shift
+       mode two chains are longer.
+     - Minor
+     - The interface and the integration notes state both. The release 1.0
+       register test now expects 64 at index 0x06, its one changed check.
+     - ``registers`` and ``report_len_readback``, and the scan shift check
+       on the ECO's netlist.
+   * - E5
+     - A seven-bit register that keeps the low bits of a write turns 128
+       into 0, so a firmware write of 128 would give header-only reports.
+     - Serious
+     - A write above 64 stores 64.
+     - ``report_len_values`` (65, 127, 128, 0x100, 0x8000_0003 and
+       0xFFFF_FFFF).
+   * - E6
+     - The ECO's cell budget (480 added and removed) was not estimated
+       against the change.
+     - Minor
+     - The estimate was about 250 cells, and the netlist compare gives the
+       real count before layout.
+     - The ``goals`` and ``frozen`` checks of the ``hpt_top_eco1`` sign-off.
+   * - E7
+     - Seven new flops load existing leaves of the core clock tree, which
+       the frozen table keeps as it is, so no buffer can be added. The
+       extra load delays the leaves' other flops a little and can cost hold
+       on paths that start there.
+     - Minor
+     - Each new flop joins the leaf whose driver is nearest. The ECO
+       script reports slack before and after, and sign-off times both
+       modes at both corners.
+     - The ``slack`` and ``clocks`` checks of the ``hpt_top_eco1``
+       sign-off.
+   * - E8
+     - Equivalence against release 1.0's RTL would fail, and a proof
+       against its synthesis alone says nothing about the new function.
+     - Minor
+     - The ECO level's design file names the patched RTL, and its
+       ``files.synth`` is the patched RTL's synthesis.
+     - The ``equiv`` and ``rtl`` checks of the ``hpt_top_eco1`` sign-off.

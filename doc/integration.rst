@@ -6,7 +6,10 @@ beside the request scheduler and the link layer. The block's behaviour at
 its ports is in the *Suilven-HPT interface* document, and its power grid
 and IR maps in *Power grid and IR drop*. Figures below come from the final
 layout of run 07, which runs 09 and 10 rebuilt unchanged, unless a line
-names another run.
+names another run. Release 1.1 is that layout with ECO 1 (run 11), which
+added the ``REPORT_LEN`` register at index 0x06 with 169 cells, removed
+103 and moved none. The outline, pins, grid and clock tree are release
+1.0's, and where ECO 1 changed a figure below, release 1.1's is given.
 
 Outline and keep-out
 --------------------
@@ -142,15 +145,18 @@ Test
 
 Full scan uses eight chains, stitched by placement. ``scan_in[n]`` to
 ``scan_out[n]`` is chain n. Chain 0 holds every ``ing_clk`` flop (775) and
-chains 1 to 7 hold the ``core_clk`` flops (1,316 each), so no chain crosses
-the two trees. The kit's scan flop has only an inverted output, so a chain
+chains 1 to 7 hold the ``core_clk`` flops, so no chain crosses the two
+trees. In release 1.0 each of chains 1 to 7 held 1,316 flops. ECO 1 put
+the seven ``REPORT_LEN`` flops into the chain of the nearest flop of their
+tree, so in release 1.1 chain 5 holds 1,321 and chain 6 holds 1,318. The kit's scan flop has only an inverted output, so a chain
 inverts once per flop. Shift with ``scan_mode`` and ``scan_en`` at 1 and
 the tester's clock on both clock pins, and capture with ``scan_en`` at 0
 and ``scan_mode`` still at 1. ``make check-scan`` traces the chains in the
 final netlist and shifts patterns through all eight. ``make
 check-scan-capture`` loads a random state through the chains, gives one
-capture edge and compares all 9,987 unloaded flops with the synthesized
-netlist given the same state and inputs (eight patterns).
+capture edge and compares all 9,994 unloaded flops (9,987 in release 1.0)
+with the synthesized netlist given the same state and inputs (eight
+patterns).
 
 The memory BIST runs through the link's register interface. Write
 ``CTRL.track_enable`` to 0, wait until ``STATUS`` shows the ingress idle,
@@ -163,9 +169,11 @@ which must set bit 7 of ``BIST_FAIL``.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final block into ``build/views``
-from the final database, DEF and GDS, in about half a minute. ``make
-signoff`` writes them too.
+``make views`` writes the views of release 1.1, the block after ECO 1,
+into ``build/eco1/views`` from the ECO's final database, DEF and GDS, in
+about half a minute. ``make views-1.0`` writes those of release 1.0 into
+``build/views``. ``make signoff`` writes both and runs the view checks
+below on each. The port timing figures below are release 1.0's.
 
 ========================== ================= ===============================================
 File                       Corner or mode    Use

@@ -588,7 +588,7 @@ check-scan-capture-fault: $(filter $(CHECKS)/placed.v $(CHECKS)/final.v,$(SCAN_C
 # Each step prints its time. Coverage is in CI_SIGNOFF_ONLY since the RTL
 # freeze.
 
-.PHONY: ci ci-signoff ci-eco1 ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
+.PHONY: ci ci-signoff ci-signoffs ci-eco1 ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
 
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_FUNC_SDC ?= constraints/hpt_top.func.sdc
@@ -607,8 +607,7 @@ ci_step = @start=$$(date +%s); \
 ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,check-tools)
-	$(call ci_step,ci-signoff)
-	$(call ci_step,ci-eco1)
+	$(call ci_step,ci-signoffs)
 	$(call ci_step,place)
 	$(call ci_step,ci-checks)
 	$(call ci_step,ci-equivalence)
@@ -635,6 +634,11 @@ ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) $(1
 
 ci-signoff:
 	$(call ci_signoff,--only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff-ci,$(BUILD)/signoff-ci.txt,PARTIAL|OPEN)
+
+# Each level's bench build is one long compile, so the two levels run side
+# by side.
+ci-signoffs:
+	@$(MAKE) --no-print-directory -j2 ci-signoff ci-eco1
 
 # ECO 1's RTL and bench, on the patched copy
 CI_ECO1_ONLY ?= lock,design,bench
@@ -943,7 +947,7 @@ check-bist-idle-fault: $(POWER)/netlist.v $(POWER)/update.f flow/gated_clock_act
 # project's synthesis script, compares the two synthesized netlists, and
 # changes the routed release 1.0 database into build/eco1.
 
-.PHONY: eco1 eco1-src eco1-synth eco1-edits
+.PHONY: eco1 eco1-src eco1-synth eco1-edits doc-picture-eco1
 
 RELEASE_NETLIST := $(BUILD)/checks/final.v
 ECO1_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -996,19 +1000,28 @@ $(ECO1)/final.odb: $(ECO1)/stamps/layout
 	ECO_EDITS=$(abspath $(ECO1)/edits.tcl) $(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
 	cp $(ECO1_RESULTS)/1_release.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	cp $(ECO1_RESULTS)/eco1_grt.odb $(ECO1)/grt.odb
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1)/final/hpt_top.def
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1)/final/hpt_top.gds
 	cp $(ECO1_RESULTS)/6_final.odb $@
 
-$(ECO1)/final/hpt_top.def $(ECO1)/final/hpt_top.gds $(ECO1)/grt.odb: $(ECO1)/final.odb ;
+$(ECO1)/final/hpt_top.def $(ECO1)/final/hpt_top.gds: $(ECO1)/final.odb ;
 
 eco1: $(ECO1)/final.odb
 
+# The README's picture of the ECO's cells is generated and committed.
+doc-picture-eco1: $(ECO1)/final/hpt_top.def flow/picture.tcl
+	@mkdir -p doc/pictures
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/pictures/hpt_top_eco1.png) PICTURE_WIDTH=640 \
+	  PICTURE_CELLS='eco1_* u_regs.report_length*' $(PICTURE) flow/picture.tcl > $(ECO1)/doc-picture.log 2>&1
+	@grep 'cells marked' $(ECO1)/doc-picture.log
+
 # The checks, views and sign-off of ECO 1 run in a make of their own with
 # these variables, so every target reads the ECO's layout, RTL and bench.
+# The ECO routes only its own nets globally, so the crossbar report's
+# global-route session reads release 1.0's global route, and its routed
+# session the ECO's layout.
 ECO1_LEVEL = LEVEL_ODB=$(ECO1)/final.odb LEVEL_DIR=$(ECO1)/final CHECKS=$(ECO1)/checks POWER=$(ECO1)/power \
-  VIEWS=$(ECO1)/views GLS=$(ECO1)/gls CROSSBAR=$(ECO1)/crossbar CROSSBAR_GRT_ODB=$(ECO1)/grt.odb \
+  VIEWS=$(ECO1)/views GLS=$(ECO1)/gls CROSSBAR=$(ECO1)/crossbar CROSSBAR_GRT_ODB=$(BUILD)/grt.odb \
   SIGNOFF_CONFIG=signoff/hpt_top_eco1.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_eco1 SIGNOFF_LOG=$(BUILD)/signoff-eco1 \
   RTL_DIR=$(ECO1_SRC)/rtl TB_DIR=$(ECO1_SRC)/tb SCAN_REFERENCE=$(ECO1_NETLIST)
 

@@ -136,9 +136,6 @@ proc route_changed {masters pins round} {
   }
   puts "ECO round $round: [dict size $touched] nets to route again"
   global_route -end_incremental
-  if {$round == 1} {
-    write_db $::env(RESULTS_DIR)/eco1_grt.odb
-  }
   if {[dict size $touched]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc_$round.rpt -droute_end_iter 64 -verbose 1
   }

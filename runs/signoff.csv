@@ -17,3 +17,28 @@ hpt_top,setup_slack_ns,0.097295
 hpt_top,synth_cells,43757
 hpt_top,timed_endpoints,43570
 hpt_top,wire_length_um,328178
+hpt_top_eco1,bench_capacity_per_kcycle,1000
+hpt_top_eco1,bench_cycles,10987
+hpt_top_eco1,bench_freeze_cycles_16,53
+hpt_top_eco1,bench_freeze_cycles_64,149
+hpt_top_eco1,bench_freeze_drops_16,45
+hpt_top_eco1,bench_freeze_drops_64,130
+hpt_top_eco1,bench_records_per_kcycle,889
+hpt_top_eco1,bench_records_per_kcycle_16,888
+hpt_top_eco1,bench_records_per_kcycle_64,889
+hpt_top_eco1,bench_update_end_ns,4676
+hpt_top_eco1,bench_update_start_ns,2428
+hpt_top_eco1,cell_area_um2,7479.31
+hpt_top_eco1,core_area_um2,26335
+hpt_top_eco1,die_area_um2,26708.2
+hpt_top_eco1,eco_cells_changed,272
+hpt_top_eco1,excepted_endpoints,423
+hpt_top_eco1,exceptions,14
+hpt_top_eco1,hold_slack_ns,0.009728
+hpt_top_eco1,max_delays_ns,2.111
+hpt_top_eco1,period_ns,1.111
+hpt_top_eco1,power_mw,98.1944
+hpt_top_eco1,setup_slack_ns,0.097214
+hpt_top_eco1,synth_cells,43925
+hpt_top_eco1,timed_endpoints,43598
+hpt_top_eco1,wire_length_um,331097

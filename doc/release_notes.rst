@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which added the ``REPORT_LEN``
+register at index 0x06 (reset value 64). A report carries N =
+min(``REPORT_LEN``, monitored pages) pages, at most 64, so firmware that
+moves only a few pages per epoch can shorten the freeze by two cycles for
+each page left out (at the full link rate, 149 cycles and 130 freeze drops
+an epoch at 64 pages, 53 cycles and 45 drops at 16). At its reset value
+the block behaves as release 1.0 did, except that index 0x06 reads 64.
+
+The change was made on the routed release 1.0 database. The RTL and bench
+changes are ``eco/eco1.patch``, which make applies to a copy, and the
+layout change is ``eco/eco1.tcl``. It added 169 cells and removed 103,
+moved no cell, kept the outline, pins and clock tree, and rerouted 585
+nets. The interface and the specification describe release 1.1, and the
+integration notes give its scan chains (chains 5 and 6 are five and two
+flops longer).
+
+In run 11 (*Run 11: ECO 1 and Release 1.1*), the ECO level's whole sign-off
+run on the working copy's build of commit ``71aa1a7`` gave ``SIGNOFF PASS
+hpt_top_eco1: 29 passed``, and every own check passed on the ECO's netlist
+and layout. The clean-checkout run of both levels and the release run had
+not finished when this was written, so release 1.1 is not yet signed off.
+
+Hand-off contents
+~~~~~~~~~~~~~~~~~
+
+The views of release 1.1 are those of release 1.0 below, built by ``make
+views`` from the ECO's final database into ``build/eco1/views``. ``make
+views-1.0`` still builds release 1.0's into ``build/views``. The pin
+table, the constraints and the LEF outline are unchanged.
+
 Release 1.0
 -----------
 

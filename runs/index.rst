@@ -6,7 +6,8 @@ command's where it ran (SS setup in ``func``, hold at FF), and the flow's own
 report otherwise. Cell area leaves out taps, fill and macros. Figures that
 touch the register files rest on their typical-only Liberty and are
 estimates. ``runs/signoff.csv`` holds the figures of run 08, which the
-sign-off ``record`` check compares later runs against.
+sign-off ``record`` check compares later runs against, and those of run 11
+for the ECO level ``hpt_top_eco1``.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC   Cell area  Record
@@ -21,10 +22,14 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 08   ``0aa6ecc``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
 09   ``825d445``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
 10   ``6b4b112``  release            +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run10_closing_release.rst``
+11   ``71aa1a7``  ECO 1, sign-off    +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
 tracks left, and none at the inside corner.
+
+² The ECO routes only its own nets globally, and its detailed route ended
+with no violation.
 
 Run 02 used the working copy just before commit ``52d142f``, and run 01's
 synthesis is of ``bdc1bab``. Runs 03 and 04 built the RTL of ``c11929f``

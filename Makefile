@@ -1009,10 +1009,10 @@ $(ECO1)/final/hpt_top.def $(ECO1)/final/hpt_top.gds: $(ECO1)/final.odb ;
 eco1: $(ECO1)/final.odb
 
 # The README's picture of the ECO's cells is generated and committed.
-doc-picture-eco1: $(ECO1)/final/hpt_top.def flow/picture.tcl
+doc-picture-eco1: $(ECO1)/final/hpt_top.def eco/picture.tcl
 	@mkdir -p doc/pictures
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/pictures/hpt_top_eco1.png) PICTURE_WIDTH=640 \
-	  PICTURE_CELLS='eco1_* u_regs.report_length*' $(PICTURE) flow/picture.tcl > $(ECO1)/doc-picture.log 2>&1
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/pictures/hpt_top_eco1.png) \
+	  $(PICTURE) eco/picture.tcl > $(ECO1)/doc-picture.log 2>&1
 	@grep 'cells marked' $(ECO1)/doc-picture.log
 
 # The checks, views and sign-off of ECO 1 run in a make of their own with

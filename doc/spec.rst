@@ -363,4 +363,5 @@ them into the nearest scan chain, and routes only the touched nets. The
 new flops are the seven bits of ``REPORT_LEN`` in ``hpt_regs``. The
 merge's changed cones are ``pages_left``, the state, the header's N field
 and the last-beat flags, and the register answers' low seven bits change
-in ``hpt_regs``.
+in ``hpt_regs``. In run 11 the script added 169 cells, removed 103 and
+moved none.

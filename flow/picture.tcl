@@ -16,28 +16,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # one highlight group per unit, in this order: ingress, slices 0 to 3, merge,
 # registers, BIST
-# With PICTURE_CELLS (glob patterns), only the matching cells are marked, in
-# the first group's colour.
 set units {u_ingress. {g_slice\[0\].} {g_slice\[1\].} {g_slice\[2\].} {g_slice\[3\].} u_merge. u_regs. u_mbist.}
-set marked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS) ne ""} {
-    set group -1
-    foreach pattern $::env(PICTURE_CELLS) {
-      if {[string match $pattern $name]} {
-        set group 0
-      }
-    }
-  } else {
-    set group [lsearch -exact [lmap unit $units {string equal -length [string length $unit] $unit $name}] 1]
-  }
+  set group [lsearch -exact [lmap unit $units {string equal -length [string length $unit] $unit $name}] 1]
   if {$group >= 0} {
     gui::highlight_inst $name $group
-    incr marked
   }
 }
-puts "Picture: $marked cells marked"
 
 # markers as red crosses at their centres
 set markers 0

@@ -20,11 +20,21 @@ nets. The interface and the specification describe release 1.1, and the
 integration notes give its scan chains (chains 5 and 6 are five and two
 flops longer).
 
-In run 11 (*Run 11: ECO 1 and Release 1.1*), the ECO level's whole sign-off
-run on the working copy's build of commit ``71aa1a7`` gave ``SIGNOFF PASS
-hpt_top_eco1: 29 passed``, and every own check passed on the ECO's netlist
-and layout. The clean-checkout run of both levels and the release run had
-not finished when this was written, so release 1.1 is not yet signed off.
+Release run
+~~~~~~~~~~~
+
+Release 1.1 is commit ``71aa1a7``. Run 12 (*Run 11: ECO 1 and Release 1.1*,
+last section) rebuilt both levels from an empty build folder with ``make
+signoff``, which gave ``SIGNOFF PASS hpt_top: 28 passed`` and ``SIGNOFF
+PASS hpt_top_eco1: 29 passed`` with every own check passing at both, and
+``signoff run signoff/hpt_top_eco1.toml --release`` on the same build gave
+``SIGNOFF PASS hpt_top_eco1: 30 passed``, the lock check included. Its
+main figures: setup slack +97.2 ps at SS and hold +9.7 ps at FF in both
+modes; 48,291 placed cells, 2.14% SLVT; no router or DRC violation; IR drop
+1.04% on VDD and 1.13% on VSS at 1.25 times the virus (project map) and
+1.70% and 1.44% in the sign-off command's check; 26 of 30 mutants caught
+and 17 of 20 in control logic; coverage 99.4% of lines and 98.7% of
+branches; the timing models within 3.3 ps of flat timing.
 
 Hand-off contents
 ~~~~~~~~~~~~~~~~~

@@ -23,6 +23,7 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 09   ``825d445``  whole sign-off     +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run07_reset_freeze.rst``
 10   ``6b4b112``  release            +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run10_closing_release.rst``
 11   ``71aa1a7``  ECO 1, sign-off    +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
+12   ``71aa1a7``  release 1.1        +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -39,6 +40,9 @@ Run 07 used the frozen outline before it was committed in ``0aa6ecc``.
 Run 10 is the closing run and the release run: ``make signoff`` on a clean
 checkout, which gave SIGNOFF PASS, and ``signoff run --release`` on its
 build. Its layout is byte for byte that of run 07.
+Run 12 is the clean-checkout run of both levels and the release run of
+release 1.1, whose layout is byte for byte that of run 11. Its record is
+the last section of ``run11_eco1.rst``.
 Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.

@@ -12,9 +12,12 @@ the routed release 1.0 database. The level ``hpt_top_eco1`` signs it off
 with the block's own limits, a ``[frozen]`` table and the ECO's goals.
 
 The figures below are from the build of commit ``71aa1a7`` in this working
-copy: ``make eco1`` and ``signoff run signoff/hpt_top_eco1.toml`` (the whole
-check list, with ``--record``), and the own checks on the ECO's netlist and
-layout. The release run is described at the end.
+copy (run 11): ``make eco1`` and ``signoff run signoff/hpt_top_eco1.toml``
+(the whole check list, with ``--record``), and the own checks on the ECO's
+netlist and layout. Run 12, ``make signoff`` on a clean checkout of the
+same commit, and the release run are described at the end. Every figure
+that both runs give came out the same, and the ECO's final DEF of run 12
+is byte for byte that of run 11.
 
 The change
 ----------
@@ -94,6 +97,11 @@ func  SS     setup core_clk   +97.3 ps   +97.2 ps   ``u_ingress.hold_valid[11]``
 func  SS     setup ing_clk    +392.5 ps  +392.5 ps  ``u_reset.u_ing_reset.held`` to ``link_ready``
 shift SS     setup scan_clk   +4,358 ps  +4,357 ps  ``g_slice[0].u_slice.last_mask[54]`` to
                                                     ``scan_out[7]``
+func  FF     setup core_clk   +397.5 ps  +364.1 ps  ``rpt_tready`` to ``u_merge.out_data[49]``, through
+                                                    the ECO's new cone
+func  FF     setup ing_clk    +531.8 ps  +531.8 ps  ``u_reset.u_ing_reset.held`` to ``link_ready``
+shift FF     setup scan_clk   +4,535 ps  +4,535 ps  ``g_slice[0].u_slice.last_mask[54]`` to
+                                                    ``scan_out[7]``
 func  FF     hold  core_clk   +9.7 ps    +9.7 ps    ``u_regs.g_answer[2].stored[28]`` to
                                                     ``u_regs.g_answer[0].stored[28]``
 func  FF     hold  ing_clk    +10.6 ps   +10.6 ps   ``u_ingress.u_fifo.g_word[10].word[20]`` to
@@ -106,9 +114,20 @@ shift SS     hold  scan_clk   +33.4 ps   +34.0 ps   ``u_ingress.u_fifo.read_gray
                                                     ``g_cross[1].u_read_to_write.meta``
 ===== ====== ===== ========== ========== ========== ==================================================
 
-No worst path touches the ECO's cells. The seven new registers load
-two leaves of the core clock tree, which moved the port registers' skew at
-SS from 19.4 to 18.8 ps.
+Only one worst path touches the ECO's cells: at FF, the stream's ready
+now reaches the header's N field in the output stage through the new cone,
+with 364 ps to spare. A timing query on this build (SS parasitics of the
+sign-off run and the functional constraints, but without the sign-off
+command's derates, so an estimate) puts the worst setup slack at the 103
+changed and new registers at +118 ps, on ``u_merge.pages_left[3]``, from
+the slices' entry counts through the sum and the length compare of the
+first header cycle. The seven new registers load two leaves of the core
+clock tree, which moved the port registers' skew at SS from 19.4 to
+18.8 ps.
+
+The release 1.0 column is run 10's, and run 12 (below) rebuilt release
+1.0 and timed it again with the same figures. The FIFO's maximum-delay
+group has +541 ps at SS before and after.
 
 Power, IR and layout
 --------------------
@@ -250,6 +269,41 @@ the patched RTL is 99.4% of lines (1,033 of 1,039) and 98.7% of branches
 The ECO level's mutants and coverage run in ``make signoff``. CI runs only
 the ECO level's ``lock``, ``design`` and ``bench`` checks, beside release
 1.0's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``.
+
+Run 12: clean checkout and release run
+--------------------------------------
+
+Run 12 is ``make signoff`` on a clean checkout of commit ``71aa1a7`` with
+an empty build folder. It rebuilt release 1.0 to GDS, signed it off and ran
+every own check on it, then built ECO 1 from that database and did the same
+at ``hpt_top_eco1``. It took 93 minutes, with the sign-off runs at ``-j
+12``::
+
+  == hpt_top (release 1.0)
+  SIGNOFF PASS hpt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  signoff: SIGNOFF PASS and every own check passed
+  == hpt_top_eco1 (release 1.1)
+  SIGNOFF PASS hpt_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  signoff: SIGNOFF PASS and every own check passed
+  signoff: both levels passed
+
+Release 1.0's final DEF is byte for byte that of the working copy's build,
+and its slack table is run 10's. The ``record`` check of ``hpt_top_eco1``
+compared 27 figures with run 11's and passed. The clean checkout lay
+outside the project's own folder, so the lock check had no locked limits to
+compare there. The release run, ``signoff run signoff/hpt_top_eco1.toml
+--release``, was made from a checkout of the same commit beside the locked
+limits, on run 12's build, partly beside the own checks of ``make
+signoff``::
+
+  PASS  lock         2 of 2 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  goals        6 of 6 items passed
+  PASS  record       27 of 27 items passed
+  SIGNOFF PASS hpt_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 70 minutes at ``-j 6`` and its report marks it as a release run.
+Release 1.1 is signed off.
 
 What failed on the way
 ----------------------

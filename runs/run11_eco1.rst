@@ -34,10 +34,11 @@ the patched RTL at every register input, clock-gate enable, macro input and
 output, by their function over 8,192 random patterns. It found 53 changed
 register inputs (``pages_left``, two state bits, the header's N field and
 last flag in the output and skid stages, and the low seven bits of the four
-register answers) and the seven new registers, and copied 162 cells of the
-new cones. Wherever a net of the routed database already has the function
-that a new cone needs, it is taken instead of a copy (131 nets), and 13
-more are taken through an inverter.
+register answers) and the seven new registers. Wherever a net of the
+routed database already has the function that a new cone needs, it is
+taken instead of a copy (131 nets), and 13 more are taken through a new
+inverter. With those inverters the new cones hold 162 cells, and with the
+registers 169.
 
 ``eco/eco1.tcl`` then works on the routed database:
 
@@ -67,8 +68,8 @@ Frozen check and goals
 =========================== ========= =========
 Figure (``frozen`` check)   ECO 1     Goal
 =========================== ========= =========
-cells added                 169       
-cells removed               103       
+cells added                 169
+cells removed               103
 cells added plus removed    272       at most 480
 cells resized               0
 cells moved                 0         0

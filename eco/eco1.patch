@@ -222,7 +222,7 @@ index 61a8726..2abd895 100644
  
      function int unsigned count_of(int unsigned page);
 diff --git a/tb/hpt_tb.sv b/tb/hpt_tb.sv
-index 0ca6a9f..aec5ee2 100644
+index c0d7d0e..ad330ad 100644
 --- a/tb/hpt_tb.sv
 +++ b/tb/hpt_tb.sv
 @@ -13,6 +13,7 @@ module hpt_tb;
@@ -233,7 +233,7 @@ index 0ca6a9f..aec5ee2 100644
    localparam int unsigned REG_ID = 32'h07;
    localparam int unsigned REG_STAT_RECORDS = 32'h08;
    localparam int unsigned REG_STAT_CLEAR = 32'h0f;
-@@ -588,6 +589,7 @@ module hpt_tb;
+@@ -735,6 +736,7 @@ module hpt_tb;
    bit track_enable = 1'b1;
    int unsigned track_filter = 0;
    int unsigned epoch_len = 0;
@@ -241,7 +241,7 @@ index 0ca6a9f..aec5ee2 100644
    bit frozen = 1'b0;
    bit page_used[int unsigned];
  
-@@ -598,6 +600,7 @@ module hpt_tb;
+@@ -745,6 +747,7 @@ module hpt_tb;
      track_enable = 1'b1;
      track_filter = 0;
      epoch_len = 0;
@@ -249,7 +249,7 @@ index 0ca6a9f..aec5ee2 100644
      frozen = 1'b0;
    endfunction
  
-@@ -629,6 +632,8 @@ module hpt_tb;
+@@ -776,6 +779,8 @@ module hpt_tb;
        end
        REG_EPOCH_LEN:
          epoch_len = data;
@@ -258,7 +258,7 @@ index 0ca6a9f..aec5ee2 100644
        REG_STAT_CLEAR:
          foreach (expect_stat[i])
            expect_stat[i] = 0;
-@@ -835,6 +840,7 @@ module hpt_tb;
+@@ -982,6 +987,7 @@ module hpt_tb;
    task automatic end_epoch(bit order_free, string what);
      hpt_report got;
      link_send(epoch_beat());
@@ -266,7 +266,7 @@ index 0ca6a9f..aec5ee2 100644
      frozen = 1'b1;
      wait_report(got);
      compare_report(got, order_free, what);
-@@ -847,6 +853,8 @@ module hpt_tb;
+@@ -994,6 +1000,8 @@ module hpt_tb;
      hpt_report got;
      hpt_report want;
      link_send(epoch_beat());
@@ -275,7 +275,7 @@ index 0ca6a9f..aec5ee2 100644
      frozen = 1'b1;
      wait_report(got);
      matched = -1;
-@@ -1019,6 +1027,7 @@ module hpt_tb;
+@@ -1172,6 +1180,7 @@ module hpt_tb;
            continue;
          trial = new(SLICES);
          trial.epoch = epoch;
@@ -283,7 +283,7 @@ index 0ca6a9f..aec5ee2 100644
          for (int i = candidate; i < candidate + int'(counted); i++)
            void'(trial.record(record_pages[i]));
          want = trial.report();
-@@ -1033,6 +1042,7 @@ module hpt_tb;
+@@ -1186,6 +1195,7 @@ module hpt_tb;
                       estimate));
        trial = new(SLICES);
        trial.epoch = epoch;
@@ -291,7 +291,7 @@ index 0ca6a9f..aec5ee2 100644
        for (int i = estimate; i < estimate + int'(counted) && i < record_pages.size(); i++)
          void'(trial.record(record_pages[i]));
        show_difference(got, trial.report(), $sformatf("epoch %0d from record %0d", epoch, estimate));
-@@ -1043,8 +1053,8 @@ module hpt_tb;
+@@ -1196,8 +1206,8 @@ module hpt_tb;
    // this epoch, each seen once, so its count is its error plus one.
    function automatic void check_stream_free(hpt_report got, int unsigned epoch, int first, int last);
      bit in_window;
@@ -302,7 +302,7 @@ index 0ca6a9f..aec5ee2 100644
      if (got.epoch != epoch)
        fail($sformatf("epoch %0d reported as %0d", epoch, got.epoch));
      foreach (got.pages[i]) begin
-@@ -1059,7 +1069,17 @@ module hpt_tb;
+@@ -1212,7 +1222,17 @@ module hpt_tb;
      end
    endfunction
  
@@ -321,7 +321,7 @@ index 0ca6a9f..aec5ee2 100644
      int unsigned epochs;
      hpt_report got;
      int unsigned stat_records;
-@@ -1084,11 +1104,37 @@ module hpt_tb;
+@@ -1237,11 +1257,37 @@ module hpt_tb;
      string figure;
      real update_start_ns;
      real update_end_ns;
@@ -359,7 +359,7 @@ index 0ca6a9f..aec5ee2 100644
      epoch_len = 2000;
      reg_write(REG_EPOCH_LEN, 2000);
      reg_write(REG_CTRL, CTRL_TRACK | CTRL_TIMER);
-@@ -1187,6 +1233,31 @@ module hpt_tb;
+@@ -1340,6 +1386,31 @@ module hpt_tb;
          lowest = estimate;
        end
        previous_last_ns = got.last_ns;
@@ -391,7 +391,7 @@ index 0ca6a9f..aec5ee2 100644
      end
      log_records = 1'b0;
  
-@@ -1210,7 +1281,17 @@ module hpt_tb;
+@@ -1363,7 +1434,17 @@ module hpt_tb;
      figure = "records_per_kcycle";
      if (capacity)
        figure = "capacity_per_kcycle";
@@ -410,7 +410,7 @@ index 0ca6a9f..aec5ee2 100644
        $display("FIGURE %s %0d", figure, (window_records * 1000) / (window_epochs * epoch_len));
        $display("FIGURE update_start_ns %0d", $rtoi(update_start_ns));
        $display("FIGURE update_end_ns %0d", $rtoi(update_end_ns));
-@@ -2175,6 +2256,7 @@ module hpt_tb;
+@@ -2345,6 +2426,7 @@ module hpt_tb;
      case (index)
        REG_CTRL: return 32'h1;
        REG_STATUS: return (SLICES << 8) | 32'h4;
@@ -418,7 +418,7 @@ index 0ca6a9f..aec5ee2 100644
        REG_ID: return ID_VALUE;
        default: return 0;
      endcase
-@@ -3262,6 +3344,606 @@ module hpt_tb;
+@@ -3432,6 +3514,606 @@ module hpt_tb;
      expect_reg(REG_EPOCH, model.epoch);
    endtask
  
@@ -1025,7 +1025,7 @@ index 0ca6a9f..aec5ee2 100644
    //--------------------------------------------------------------------------
  
    task automatic finish_run();
-@@ -3317,7 +3999,7 @@ module hpt_tb;
+@@ -3492,7 +4174,7 @@ module hpt_tb;
        case (tests[i])
          "reset": watchdog_cycles += 80000;
          "random": watchdog_cycles += $test$plusargs("long") ? 80000 : 50000;
@@ -1034,7 +1034,7 @@ index 0ca6a9f..aec5ee2 100644
          default: watchdog_cycles += 25000;
        endcase
      watchdog_us = watchdog_cycles * core_ns / 1000.0;
-@@ -3348,6 +4030,8 @@ module hpt_tb;
+@@ -3524,6 +4206,8 @@ module hpt_tb;
    task automatic run_test(string name);
      case (name)
        "workload": test_stream(1'b0);
@@ -1043,7 +1043,7 @@ index 0ca6a9f..aec5ee2 100644
        "capacity": test_stream(1'b1);
        "random": test_random();
        "repeat": test_repeat();
-@@ -3363,6 +4047,15 @@ module hpt_tb;
+@@ -3539,6 +4223,15 @@ module hpt_tb;
        "spaced_reads": test_spaced_reads();
        "slice_drop": test_slice_drop();
        "epoch_edge": test_epoch_edge();

@@ -100,6 +100,8 @@ module hpt_tb;
   int unsigned errors = 0;
   real last_ing_rise = 0.0;
   real last_core_rise = 0.0;
+  real next_ing_rise = 0.0;
+  real previous_ing_rise = 0.0;
   longint unsigned core_cycles = 0;
 
   function automatic void fail(string message);
@@ -135,6 +137,31 @@ module hpt_tb;
   logic        tlast_s = 1'b0;
   logic [63:0] tdata_s = '0;
 
+  // Where a timed netlist stands behind a shell whose clocks run ahead of
+  // the bench's, +clock_lead_ns gives that lead. Reset checks then count from
+  // the edges that the block's clock pins saw, and link_ready may fall with
+  // ing_rst_n after its path delay, up to the lead.
+  real lead_ns = 0.0;
+  logic core_rst_lead = 1'b0;
+  logic ing_rst_lead = 1'b0;
+
+  always @(core_rst_n)
+    core_rst_lead <= #(lead_ns) core_rst_n;
+
+  always @(ing_rst_n)
+    ing_rst_lead <= #(lead_ns) ing_rst_n;
+
+  function automatic logic core_rst_seen();
+    return (lead_ns > 0.0) ? core_rst_lead : core_rst_n;
+  endfunction
+
+  function automatic logic ing_rst_seen();
+    return (lead_ns > 0.0) ? ing_rst_lead : ing_rst_n;
+  endfunction
+
+  // added to the next low phase of ing_clk by next_ing_edge_at
+  real ing_stretch_ns = 0.0;
+
   task automatic core_clock();
     real high;
     real low;
@@ -145,8 +172,8 @@ module hpt_tb;
       tready_s = rpt_tready;
       tlast_s = rpt_tlast;
       tdata_s = rpt_tdata;
-      core_rst_s = core_rst_n;
-      core_low_core_edges = (core_rst_n === 1'b1) ? 0 : core_low_core_edges + 1;
+      core_rst_s = core_rst_seen();
+      core_low_core_edges = (core_rst_seen() === 1'b1) ? 0 : core_low_core_edges + 1;
       stream_shut_s = core_low_core_edges > STREAM_CLOSE_EDGES;
       last_core_rise = $realtime;
       core_clk = 1'b1;
@@ -166,31 +193,147 @@ module hpt_tb;
       link_valid_s = link_valid;
       link_ready_s = link_ready;
       link_data_s = link_data;
-      resets_s = ing_rst_n & core_rst_n;
-      core_low_ing_edges = (core_rst_n === 1'b1) ? 0 : core_low_ing_edges + 1;
-      link_shut_s = ing_rst_n !== 1'b1 || core_low_ing_edges > LINK_CLOSE_EDGES;
+      resets_s = ing_rst_n & ing_rst_seen() & core_rst_n & core_rst_seen();
+      core_low_ing_edges = (core_rst_seen() === 1'b1) ? 0 : core_low_ing_edges + 1;
+      link_shut_s = ing_rst_seen() !== 1'b1 || core_low_ing_edges > LINK_CLOSE_EDGES;
+      previous_ing_rise = last_ing_rise;
       last_ing_rise = $realtime;
+      next_ing_rise = $realtime + ing_ns;
       ing_clk = 1'b1;
       #(high);
       ing_clk = 1'b0;
-      #(low);
+      #(low + ing_stretch_ns);
+      ing_stretch_ns = 0.0;
     end
   endtask
 
   always @(posedge core_clk)
     core_cycles <= core_cycles + 1;
 
-  function automatic bit near_edge(real now, real last, real period);
-    real since;
-    since = now - last;
-    return since < 0.003 || (period - since) < 0.003;
+  function automatic bit near_edge(real now, real last, real next);
+    return now - last < 0.003 || next - now < 0.003;
   endfunction
 
   // Reset pins move away from clock edges, so that no check races a flop.
   task automatic settle_off_edges();
-    while (near_edge($realtime, last_ing_rise, ing_ns) || near_edge($realtime, last_core_rise, core_ns))
+    while (near_edge($realtime, last_ing_rise, next_ing_rise) || near_edge($realtime, last_core_rise, last_core_rise + core_ns))
       #0.004;
   endtask
+
+  // In a timed netlist the link domain's flops see ing_rst_n near the pins'
+  // ing_clk edge only after the clock tree's delay. A fall there reaches
+  // them as a synchronous reset inside their setup or hold window, and a
+  // rise inside the reset synchronizer's, which the simulator turns into X.
+  // A rise there is also taken at that same edge, one edge before the pins
+  // would show it. With a lead, ing_rst_n therefore moves only outside that
+  // window. The pins see each edge one nominal period less the lead after
+  // the bench's previous one. Without a lead it moves at every phase.
+  localparam real PIN_GUARD_BEFORE_NS = 0.15;
+  localparam real PIN_GUARD_AFTER_NS = 0.45;
+
+  function automatic bit near_pin_edge(real now);
+    real pin_edges[3];
+    pin_edges = '{previous_ing_rise + ing_ns - lead_ns, last_ing_rise + ing_ns - lead_ns,
+                  next_ing_rise + ing_ns - lead_ns};
+    foreach (pin_edges[i])
+      if (now >= pin_edges[i] - PIN_GUARD_BEFORE_NS && now <= pin_edges[i] + PIN_GUARD_AFTER_NS)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic settle_ing_pin();
+    settle_off_edges();
+    if (lead_ns > 0.0)
+      while (near_pin_edge($realtime)) begin
+        #0.01;
+        settle_off_edges();
+      end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Phase steps
+  //
+  // The two clocks are asynchronous, and at some ratios of their periods
+  // (1.0 and 1.25 ns) they meet in only four phases. A test that needs a
+  // given phase between them therefore does not wait for the pair to drift
+  // there. It lengthens one low phase of ing_clk by less than a core_clk
+  // cycle, so that the next rising edge lands where it asks. With
+  // +fixed_phase the bench only searches the free-running pair, as it did
+  // before, and lists the phases that it missed.
+
+  bit fixed_phase = 1'b0;
+  int unsigned phases_asked = 0;
+  int unsigned phases_reached = 0;
+  int unsigned phases_stepped = 0;
+  string phases_missed[$];
+
+  // time from t to the next core_clk edge, in (0, core_ns]
+  function automatic real to_core_edge(real t);
+    real since;
+    since = t - last_core_rise;
+    since = since - core_ns * $floor(since / core_ns);
+    return core_ns - since;
+  endfunction
+
+  // a phase difference folded into (-core_ns/2, core_ns/2]
+  function automatic real phase_error(real got, real wanted);
+    real error;
+    error = got - wanted;
+    return error - core_ns * $floor(error / core_ns + 0.5);
+  endfunction
+
+  // Return at a rising edge of ing_clk after which the next one, E, has the
+  // next core_clk edge after E + offset_ns target_ns away, within
+  // tolerance_ns, with next_ing_rise holding E. A step lengthens the cycle
+  // before the one that ends at E, because a lagged netlist shell copies
+  // each edge one nominal period later and so sees the step only then.
+  task automatic next_ing_edge_at(real offset_ns, real target_ns, real tolerance_ns);
+    real error;
+    real stretch;
+    int unsigned searched;
+    searched = 0;
+    forever begin
+      @(posedge ing_clk);
+      error = phase_error(to_core_edge(next_ing_rise + ing_ns + offset_ns), target_ns);
+      if (error > tolerance_ns || error < -tolerance_ns) begin
+        if (fixed_phase) begin
+          if (++searched < 32)
+            continue;
+        end else begin
+          stretch = error - core_ns * $floor(error / core_ns);
+          ing_stretch_ns = $floor(stretch * 1000.0 + 0.5) / 1000.0;
+          next_ing_rise += ing_stretch_ns;
+          phases_stepped++;
+        end
+      end
+      @(posedge ing_clk);
+      return;
+    end
+  endtask
+
+  // Each phase asked for is judged where it happened.
+  function automatic void note_phase(string what, real got, real wanted, real tolerance_ns);
+    real error;
+    error = phase_error(got, wanted);
+    phases_asked++;
+    if (error <= tolerance_ns + 0.002 && error >= -tolerance_ns - 0.002)
+      phases_reached++;
+    else
+      phases_missed.push_back($sformatf("%s: %0.3f ns wanted, %0.3f ns reached", what, wanted, got));
+  endfunction
+
+  function automatic void phase_summary(string sweep);
+    $display("%s: %0d of %0d phases reached, %0d of them by a phase step",
+             sweep, phases_reached, phases_asked, phases_stepped);
+    foreach (phases_missed[i])
+      $display("%s: phase missed, %s", sweep, phases_missed[i]);
+    if (phases_asked == 0 || phases_reached != phases_asked)
+      fail($sformatf("%s reached %0d of %0d phases", sweep, phases_reached, phases_asked));
+    phases_asked = 0;
+    phases_reached = 0;
+    phases_stepped = 0;
+    phases_missed.delete();
+  endfunction
 
   task automatic core_wait(int unsigned cycles);
     repeat (cycles) @(posedge core_clk);
@@ -261,7 +404,8 @@ module hpt_tb;
         pending_reads.push_back(link_data_s[47:40]);
       if (link_data_s[63:60] == 4'h1 && log_records) begin
         record_pages.push_back(link_data_s[27:0]);
-        record_ns.push_back($realtime);
+        // the time at which the block's pins took it
+        record_ns.push_back($realtime - lead_ns);
       end
     end
   end
@@ -296,6 +440,7 @@ module hpt_tb;
   // handshakes close a few edges into a core reset, and at once with ing_rst_n
   always @(negedge core_rst_n) begin
     if (armed) begin
+      #(lead_ns);
       repeat (LINK_CLOSE_EDGES) @(posedge ing_clk);
       #0.05;
       if (core_rst_n === 1'b0 && link_ready !== 1'b0)
@@ -305,6 +450,7 @@ module hpt_tb;
 
   always @(negedge core_rst_n) begin
     if (armed) begin
+      #(lead_ns);
       repeat (STREAM_CLOSE_EDGES) @(posedge core_clk);
       #0.05;
       if (core_rst_n === 1'b0 && rpt_tvalid !== 1'b0)
@@ -314,7 +460,7 @@ module hpt_tb;
 
   always @(negedge ing_rst_n) begin
     if (armed) begin
-      #0.05;
+      #(0.05 + lead_ns);
       if (link_ready !== 1'b0)
         fail("link_ready did not fall at once with ing_rst_n");
     end
@@ -351,7 +497,7 @@ module hpt_tb;
     note = $sformatf("%0.3f ns after a rising edge of its %0.3f ns clock", $realtime - edge_ns, period);
     if ($realtime == core_rst_move_ns)
       note = {note, ", as core_rst_n changed"};
-    if ($realtime == ing_rst_fall_ns)
+    if ($realtime >= ing_rst_fall_ns && $realtime <= ing_rst_fall_ns + lead_ns)
       note = {note, ", as ing_rst_n fell"};
     return note;
   endfunction
@@ -364,7 +510,8 @@ module hpt_tb;
 
   always @(link_ready) begin
     if (link_ready_was !== 1'bx && $realtime != last_ing_rise &&
-        !(link_ready === 1'b0 && ing_rst_n === 1'b0 && $realtime == ing_rst_fall_ns))
+        !(link_ready === 1'b0 && ing_rst_n === 1'b0 && $realtime >= ing_rst_fall_ns &&
+          $realtime <= ing_rst_fall_ns + lead_ns))
       edge_fault(EDGE_LINK_READY, $sformatf("link_ready went to %b %s", link_ready,
                                             edge_note(last_ing_rise, ing_ns)));
     link_ready_was = link_ready;
@@ -889,6 +1036,8 @@ module hpt_tb;
 
   // Both domains from whatever state they start in.
   task automatic start_block(real ing_start_ns);
+    if ($realtime > 0.0)
+      settle_ing_pin();
     core_rst_n = 1'b0;
     ing_rst_n = 1'b0;
     consumer_mode = CONSUMER_RANDOM;
@@ -897,9 +1046,10 @@ module hpt_tb;
     if (rng.chance(50)) begin
       core_rst_n = 1'b1;
       #(0.001 * rng.below(2000));
-      settle_off_edges();
+      settle_ing_pin();
       ing_rst_n = 1'b1;
     end else begin
+      settle_ing_pin();
       ing_rst_n = 1'b1;
       #(0.001 * rng.below(2000));
       settle_off_edges();
@@ -918,7 +1068,10 @@ module hpt_tb;
   task automatic pulse_reset(bit core, bit ing);
     real core_hold;
     real ing_hold;
-    settle_off_edges();
+    if (ing)
+      settle_ing_pin();
+    else
+      settle_off_edges();
     reset_asserted_ns = $realtime;
     if (core)
       core_rst_n = 1'b0;
@@ -934,7 +1087,7 @@ module hpt_tb;
       end
       if (ing) begin
         #(ing_hold);
-        settle_off_edges();
+        settle_ing_pin();
         ing_rst_n = 1'b1;
       end
     join_none
@@ -1783,9 +1936,10 @@ module hpt_tb;
   endtask
 
   // One record crosses the FIFO while the reset lands offset_ns after the
-  // link took it; the first beat after the reset is taken in the first
-  // cycle that link_ready is 1.
-  task automatic reset_during_transfer(int kind, real offset_ns, bit read_first);
+  // link took it, with take_phase_ns from that edge to the next core_clk
+  // edge. The first beat after the reset is taken in the first cycle that
+  // link_ready is 1.
+  task automatic reset_during_transfer(int kind, real offset_ns, real take_phase_ns, bit read_first);
     int unsigned kept;
     int unsigned crossing;
     int unsigned after;
@@ -1807,7 +1961,11 @@ module hpt_tb;
     expect_stat[STAT_FORMAT]++;
     quiesce(40);
 
+    next_ing_edge_at(0.0, take_phase_ns, core_ns / 16.0);
+    #(DRIVE_NS);
+    link_free_ns = $realtime;
     link_send(record_beat(crossing, 1'b0));
+    note_phase($sformatf("transfer taken for %s", what), to_core_edge(last_ing_rise), take_phase_ns, core_ns / 16.0);
     // Data on an idle link must be ignored, also across the reset and while
     // the FIFO empties. A decoded junk beat counts as a malformed packet.
     link_data = {4'h0, 60'({rng.next(), rng.next()})};
@@ -2025,19 +2183,23 @@ module hpt_tb;
   task automatic test_reset();
     int kind;
     real offset;
+    real take_phase;
     consumer_mode = CONSUMER_READY;
     check_core_reset_state("after the first reset");
     expect_reg(REG_ID, ID_VALUE);
 
-    // sweep each reset over every quarter cycle of a FIFO transfer
+    // Sweep each reset over every quarter cycle of a FIFO transfer, with the
+    // link taking the record at each eighth of a core_clk cycle in turn.
     for (int k = 0; k < 3; k++) begin
       kind = (k + seed) % 3;
       for (int step = 0; step <= 28; step++) begin
         offset = step * core_ns / 4.0 + 0.001 * rng.below(200);
-        reset_during_transfer(kind, offset, step % 5 == 3);
+        take_phase = ((step * 3 + k) % 8 + 0.25 + 0.001 * rng.below(500)) * core_ns / 8.0;
+        reset_during_transfer(kind, offset, take_phase, step % 5 == 3);
       end
-      reset_during_transfer(kind, 40.0 * core_ns, 1'b0);
+      reset_during_transfer(kind, 40.0 * core_ns, 0.5 * core_ns, 1'b0);
     end
+    phase_summary("transfer sweep");
 
     for (int k = 0; k < 12; k++)
       reset_mid_traffic(k % 3);
@@ -2065,16 +2227,14 @@ module hpt_tb;
   int unsigned releases_in_window = 0;
 
   // Hold one reset low, then release it after_ing_ns after an ing_clk edge
-  // and within an eighth of a core_clk cycle around before_core_ns ahead of
-  // a core_clk edge. The clocks slip by 0.139 ns an ing_clk cycle, so such an
-  // edge comes within eight cycles.
+  // and before_core_ns ahead of a core_clk edge, as the block's clock pins
+  // see them.
   task automatic release_at(bit core, real after_ing_ns, real before_core_ns);
-    real release_ns;
-    real core_edge_ns;
-    real miss;
+    real tolerance;
+    real ing_edge_ns;
+    real seen_ns;
     real since_ing;
     real to_core;
-    int unsigned searched;
     int unsigned edges;
     int first;
     int last;
@@ -2083,37 +2243,35 @@ module hpt_tb;
     pin = core ? "core_rst_n" : "ing_rst_n";
     first = core ? CORE_RELEASE_FIRST : ING_RELEASE_FIRST;
     last = core ? CORE_RELEASE_LAST : ING_RELEASE_LAST;
+    tolerance = core_ns / 16.0;
 
-    settle_off_edges();
+    if (core)
+      settle_off_edges();
+    else
+      settle_ing_pin();
     if (core)
       core_rst_n = 1'b0;
     else
       ing_rst_n = 1'b0;
     #(reset_ns);
 
-    // an ing_clk edge with the wanted core_clk phase behind it
-    searched = 0;
-    do begin
-      @(posedge ing_clk);
-      release_ns = $realtime + after_ing_ns;
-      core_edge_ns = last_core_rise + core_ns * $ceil((release_ns - last_core_rise) / core_ns);
-      miss = core_edge_ns - release_ns - before_core_ns;
-      searched++;
-    end while ((miss > core_ns / 16.0 + 0.005 || miss < -core_ns / 16.0 - 0.005) && searched < 32);
-    if (searched >= 32)
-      fail($sformatf("no ing_clk edge found for a %s release %0.3f ns ahead of core_clk", pin, before_core_ns));
-
-    #(after_ing_ns);
+    next_ing_edge_at(after_ing_ns, before_core_ns, tolerance);
+    ing_edge_ns = next_ing_rise;
+    #(ing_edge_ns + after_ing_ns - lead_ns - $realtime);
     settle_off_edges();
-    since_ing = $realtime - last_ing_rise;
-    to_core = last_core_rise + core_ns - $realtime;
+    seen_ns = $realtime + lead_ns;
+    since_ing = seen_ns - ing_edge_ns;
+    to_core = to_core_edge(seen_ns);
     if (core)
       core_rst_n = 1'b1;
     else
       ing_rst_n = 1'b1;
+    note_phase($sformatf("%s %0.3f ns after ing_clk", pin, since_ing), to_core, before_core_ns, tolerance);
     if (!core && since_ing + to_core < CLEAR_WINDOW_NS)
       releases_in_window++;
 
+    // edges counted from the first that the pins see after the release
+    #(lead_ns);
     edges = 0;
     do begin
       @(posedge ing_clk);
@@ -2136,23 +2294,35 @@ module hpt_tb;
       ing_release_edges[edges]++;
   endtask
 
+  int unsigned releases_skipped = 0;
+
   task automatic test_release();
-    real after_ing[10] = '{0.01, 0.05, 0.1, 0.15, 0.3, 0.5, 0.7, 0.9, 1.1, 1.24};
+    real after_ing[10] = '{0.008, 0.04, 0.08, 0.12, 0.24, 0.4, 0.56, 0.72, 0.88, 0.992};
     consumer_mode = CONSUMER_READY;
     ing_release_edges.delete();
     core_release_edges.delete();
     releases_in_window = 0;
 
-    // each reset against every phase of both clocks
+    // Each reset against every phase of both clocks. With a lead, ing_rst_n
+    // is released only outside the window of settle_ing_pin.
     for (int core = 0; core < 2; core++)
       foreach (after_ing[i])
         for (int j = 0; j < 8; j++) begin
-          release_at(core == 1, after_ing[i], (j + 0.5) * core_ns / 8.0);
+          if (core == 0 && lead_ns > 0.0 && (after_ing[i] * ing_ns <= PIN_GUARD_AFTER_NS ||
+                                             after_ing[i] * ing_ns >= ing_ns - PIN_GUARD_BEFORE_NS)) begin
+            releases_skipped++;
+            continue;
+          end
+          release_at(core == 1, after_ing[i] * ing_ns, (j + 0.25 + 0.001 * rng.below(500)) * core_ns / 8.0);
           link_idle(2);
         end
+    phase_summary("release sweep");
+    if (releases_skipped > 0)
+      $display("release sweep: %0d ing_rst_n releases not asked, in the window of the pins' ing_clk edge",
+               releases_skipped);
 
     $display("ing_rst_n released just after ing_clk with core_clk close behind: %0d times", releases_in_window);
-    if (releases_in_window == 0)
+    if (releases_in_window == 0 && lead_ns == 0.0)
       fail("no ing_rst_n release fell just after an ing_clk edge with a core_clk edge close behind");
     foreach (ing_release_edges[n])
       $display("ing_rst_n released: link_ready at edge %0d %0d times", n, ing_release_edges[n]);
@@ -3284,9 +3454,14 @@ module hpt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_ns));
+    void'($value$plusargs("clock_lead_ns=%f", lead_ns));
     verbose = $test$plusargs("verbose");
+    fixed_phase = $test$plusargs("fixed_phase");
+    // the capacity run's link outruns the slices at any core period
     if (test_name == "capacity")
-      ing_ns = 1.0;
+      ing_ns = 0.9 * core_ns;
+    core_ns = $floor(core_ns * 1000.0 + 0.5) / 1000.0;
+    ing_ns = $floor(ing_ns * 1000.0 + 0.5) / 1000.0;
     reset_ns = 20.0;
     if (18.0 * core_ns > reset_ns)
       reset_ns = 18.0 * core_ns;
@@ -3324,7 +3499,8 @@ module hpt_tb;
     rng = new(seed);
     stall_rng = new(seed + 7919);
     ing_start = 0.001 * rng.below(int'(ing_ns * 1000.0));
-    $display("test %s seed %0d core_clk %0.3f ns ing_clk %0.3f ns", test_name, seed, core_ns, ing_ns);
+    $display("test %s seed %0d core_clk %0.3f ns ing_clk %0.3f ns%s", test_name, seed, core_ns, ing_ns,
+             lead_ns > 0.0 ? $sformatf(" pins %0.3f ns ahead", lead_ns) : "");
 
     fork
       core_clock();

@@ -649,6 +649,55 @@ ci-eco1: $(ECO1_SRC)/patched
 ci-early: $(BUILD)/placed.def
 	$(call ci_signoff,--early $< --out $(BUILD)/signoff-early,$(BUILD)/signoff-early.txt,PARTIAL)
 
+# ---------------------------------------------------------------------------
+# The bench at another core_clk period
+# make bench-period BENCH_CORE_NS=1.0 runs the design and bench checks of
+# both levels from copies of their design files with that period, side by
+# side. The bench keeps ing_clk at 1.25 ns (0.9 times the core period in the
+# capacity run) and reaches every phase that it asks for at any ratio.
+
+.PHONY: bench-period bench-period-1.0 bench-period-eco1 bench-phase-fault
+
+BENCH_CORE_NS ?= 1.0
+BENCH_PERIOD := $(BUILD)/bench-$(BENCH_CORE_NS)
+BENCH_ONLY := design,bench
+
+# $(call period_design,DESIGN FILE,COPY[,EXTRA PLUSARG FOR THE RESET RUNS])
+period_design = @mkdir -p $(dir $(2)); python3 -c 'import json, sys; \
+  design = json.load(open(sys.argv[1])); clock = design["clocks"][0]; \
+  assert clock["port"] == "core_clk", clock; clock["period_ns"] = float(sys.argv[3]); \
+  extra = sys.argv[4:]; \
+  design["bench"]["plusargs"] = [entry + " " + extra[0] for entry in design["bench"]["plusargs"] \
+    if entry.startswith("+test=reset,release")] if extra else design["bench"]["plusargs"]; \
+  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1) $(2) $(BENCH_CORE_NS) $(3)
+
+bench-period:
+	@$(MAKE) --no-print-directory -j2 bench-period-1.0 bench-period-eco1
+
+bench-period-1.0:
+	$(call period_design,design.json,$(BENCH_PERIOD)/hpt_top.json)
+	$(call ci_signoff,--only $(BENCH_ONLY) -D design_file=$(BENCH_PERIOD)/hpt_top.json --out $(BENCH_PERIOD)/hpt_top,$(BENCH_PERIOD)/hpt_top.txt,PARTIAL)
+
+bench-period-eco1: $(ECO1_SRC)/patched
+	$(call period_design,eco/hpt_top_eco1.json,$(BENCH_PERIOD)/hpt_top_eco1.json)
+	$(call ci_signoff,--only $(BENCH_ONLY) -D design_file=$(BENCH_PERIOD)/hpt_top_eco1.json --out $(BENCH_PERIOD)/hpt_top_eco1,$(BENCH_PERIOD)/hpt_top_eco1.txt,PARTIAL,signoff/hpt_top_eco1.toml)
+
+# With +fixed_phase the bench only searches the free-running pair of clocks,
+# which at 1.0 and 1.25 ns meet in four phases. The reset sweeps must then
+# fail and list the phases that they missed.
+bench-phase-fault:
+	$(call period_design,design.json,$(BUILD)/fault/bench-phase/hpt_top.json,+fixed_phase)
+	@$(call expect_refusal,$@,$(BUILD)/fault/bench-phase/signoff.txt,FAIL  *bench,bench-phase-run)
+	@grep -h "phases reached" $(BUILD)/fault/bench-phase/out/bench/run.*.log
+	@grep -c "phase missed" $(BUILD)/fault/bench-phase/out/bench/run.*.log | sed 's/^/phases missed: /'
+	@grep -q "phase missed" $(BUILD)/fault/bench-phase/out/bench/run.*.log || { echo "$@ FAIL: no phase was listed as missed"; exit 1; }
+	@echo "$@ PASS: the bench refused it"
+
+.PHONY: bench-phase-run
+bench-phase-run:
+	signoff run signoff/hpt_top.toml --only design,bench -D design_file=$(BUILD)/fault/bench-phase/hpt_top.json \
+	  --out $(BUILD)/fault/bench-phase/out
+
 # checks on the placed database
 # $(call ci_placed_checks,ODB,FUNCTIONAL SDC FILES,SDC FILES,LOG)
 ci_placed_checks = PLACED_ODB=$(1) FUNC_SDC="$(2)" SDC_FILES="$(3)" SETUP_REPORT=$(basename $(4)).setup.txt \

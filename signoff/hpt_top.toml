@@ -1,9 +1,11 @@
 include = "signoff/hpt_top.limits.toml"
-design = "design.json"
+design = "$design_file"
 
 # another build folder: signoff run ... -D build=build/other
+# another design file (make bench-period): -D design_file=FILE
 [vars]
 build = "build"
+design_file = "design.json"
 
 [files]
 synth = "$build/flow/synth/hpt_top.synth.v"

@@ -1,10 +1,11 @@
 include = "signoff/hpt_top_eco1.limits.toml"
-design = "eco/hpt_top_eco1.json"
+design = "$design_file"
 
 # ECO 1 on the release 1.0 layout: make eco1 applies eco/eco1.patch to a
 # copy of the RTL and bench, synthesizes it and changes the routed database.
 [vars]
 build = "build"
+design_file = "eco/hpt_top_eco1.json"
 
 [files]
 synth = "$build/eco1/synth/hpt_top.synth.v"

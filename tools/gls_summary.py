@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Verdict of one timed poppy run: bench result, SDF annotation and timing checks.
 
-  gls_summary.py LABEL LOG VIOLATIONS STATUS PASS_REGEX
+  gls_summary.py LABEL LOG VIOLATIONS STATUS PASS_REGEX DELAYS SECONDS
 
-Prints one line and exits 0 only when the run passed.
+DELAYS is the SDF value that the run must have taken (Min or Max). Prints
+one line and exits 0 only when the run passed.
 """
 import re
 import sys
 
 SDF = re.compile(
-    r"^\[sdf\] .*cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\); "
+    r"^\[sdf\] \S+ \((\w+), scope \S+\): cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\); "
     r"IOPATH (\d+) \((\d+) applied\); INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\); "
     r"TIMINGCHECK (\d+) \((\d+) applied\);.* parse errors (\d+);.*macro shells: (\d+)/(\d+) matched")
 CHECKS = re.compile(r"^\[tchk\] timing checks \(notifier x-injection ON.*\): (\d+) violation\(s\) on (\d+) instance\(s\)")
@@ -17,7 +18,7 @@ VERDICT = re.compile(r"^(BENCH )?(PASS|FAIL)\b")
 
 
 def main():
-    label, log, violations, status, pass_regex = sys.argv[1:6]
+    label, log, violations, status, pass_regex, delays, seconds = sys.argv[1:8]
     status = int(status)
     with open(log, errors="replace") as handle:
         lines = handle.read().splitlines()
@@ -37,9 +38,12 @@ def main():
     if len(sdf) != 1:
         faults.append("no SDF annotation summary" if not sdf else "more than one SDF")
     else:
+        taken = sdf[0].group(1)
         (cells, cell_total, not_found, mismatch, paths, paths_applied, wires, wires_applied,
-         unresolved, checks, checks_applied, parse_errors, macros, macro_total) = map(int, sdf[0].groups())
+         unresolved, checks, checks_applied, parse_errors, macros, macro_total) = map(int, sdf[0].groups()[1:])
         annotated = f"{cells} of {cell_total} cells annotated"
+        if taken != delays:
+            faults.append(f"{taken} delays taken, not {delays}")
         if cells != cell_total or not_found or mismatch or macros != macro_total:
             faults.append(f"{cell_total - cells} cells and {macro_total - macros} macros not annotated")
         if paths_applied != paths or wires_applied != wires or unresolved or checks_applied != checks:
@@ -67,13 +71,18 @@ def main():
         if count != len(rows):
             faults.append(f"{count} violations counted, {len(rows)} listed")
     if count:
+        kinds = {}
+        for row in rows:
+            kind = row.split("\t")[3] if row.count("\t") >= 3 else "?"
+            kinds[kind] = kinds.get(kind, 0) + 1
         first = rows[0].split("\t") if rows else ["?", "?", "?", "?"]
-        faults.append(f"{count} timing violations, first {first[3]} at {first[1]} ({first[0]} ps)")
+        listed = ", ".join(f"{kind.lower()} {number}" for kind, number in sorted(kinds.items()))
+        faults.append(f"{count} timing violations ({listed}), first {first[3].lower()} at {first[1]} ({first[0]} ps)")
 
     if faults:
-        print(f"  {label}: FAIL, {'; '.join(faults)} ({log})")
+        print(f"  {label}: FAIL, {'; '.join(faults)}, {seconds} s ({log})")
         sys.exit(1)
-    print(f"  {label}: PASS, {annotated}, 0 timing violations ({verdict[-1]})")
+    print(f"  {label}: PASS, {annotated}, 0 timing violations, {seconds} s ({verdict[-1]})")
 
 
 if __name__ == "__main__":

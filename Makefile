@@ -1148,26 +1148,61 @@ signoff:
 
 # ---------------------------------------------------------------------------
 # Timed gate-level simulation
-# make check-gls-timed runs the workload and the memory BIST (clean and with
-# a stuck bit) on the final netlist with slow-corner delays, at the
-# functional clock periods. The SDF is written from the final database and
-# the sign-off run's SS parasitics, so the sign-off run must come first.
+# make check-gls-timed runs the workload, the memory BIST (clean and with a
+# stuck bit) and the sign-off bench's reset and handshake tests on the final
+# netlist at the slow corner (SS, max delays) and the fast one (FF, min
+# delays), at the functional clock periods. Each corner's SDF is written from
+# the final database and the sign-off run's parasitics of that corner, so the
+# sign-off run must come first.
 
 include tools/gls.mk
 
-.PHONY: check-gls-timed check-gls-timed-fault
+.PHONY: check-gls-timed check-gls-timed-fault check-gls-timed-hold-fault
 
 GLS := $(BUILD)/gls
-GLS_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+GLS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 GLS_DIR ?= $(GLS)/run
 GLS_CORE_NS ?=
 GLS_NO_CHECKS := tests/gls/first_stages.txt
+GLS_CORNERS := SS FF
 
-$(GLS)/hpt_top.ss.sdf: $(LEVEL_ODB) $(wildcard $(GLS_SPEF)) constraints/hpt_top.func.sdc flow/gls_sdf.tcl
+# clock lead of the block's pins over the benches' edges, in ns
+GLS_LAG_SS := 0.7
+GLS_LAG_FF := 0.5
+
+# more sdf_edit.py options for one corner, for the fault runs
+GLS_EDIT_SS ?=
+GLS_EDIT_FF ?=
+
+# Runs are named CORNER.TEST. Up to GLS_JOBS go side by side, each with
+# GLS_THREADS threads.
+GLS_TESTS := workload bist bist-stuck reset release handshake
+GLS_RUNS ?= $(foreach corner,$(GLS_CORNERS),$(addprefix $(corner).,$(GLS_TESTS)))
+GLS_JOBS ?= 3
+
+# The sign-off bench's runs take their +test entry from the level's design file.
+GLS_ENTRY_workload := workload
+GLS_ENTRY_reset := reset
+GLS_ENTRY_release := reset,release
+GLS_ENTRY_handshake := handshake
+GLS_ARGS_workload = $(if $(GLS_CORE_NS),+period_ns=$(GLS_CORE_NS))
+GLS_ARGS_bist-stuck = +stuck=$(BIST_STUCK)
+GLS_TOP_bist := hpt_bist_tb
+GLS_TOP_bist-stuck := hpt_bist_tb
+GLS_PASS_hpt_tb := ^BENCH PASS
+GLS_PASS_hpt_bist_tb := ^PASS
+
+GLS_SDFS := $(foreach corner,$(GLS_CORNERS),$(GLS)/hpt_top.$(corner).sdf)
+GLS_RUN_CORNERS = $(sort $(foreach run,$(GLS_RUNS),$(firstword $(subst ., ,$(run)))))
+
+# One session a corner, since with both corners loaded the fast SDF would
+# take slow delays.
+$(GLS)/hpt_top.%.sdf: $(LEVEL_ODB) $(wildcard $(GLS_PARASITICS)/SS.spef $(GLS_PARASITICS)/FF.spef) \
+    constraints/hpt_top.func.sdc flow/gls_sdf.tcl
 	@mkdir -p $(@D)
-	@$(call need_file,check-gls-timed,$(GLS_SPEF))
-	GLS_ODB=$< GLS_SPEF=$(GLS_SPEF) GLS_SDC=constraints/hpt_top.func.sdc GLS_SDF=$@ \
-	  $(PLACE_ROUTE) -exit flow/gls_sdf.tcl > $(GLS)/sdf.log 2>&1 || $(call view_log,$(GLS)/sdf.log)
+	@$(call need_file,check-gls-timed,$(GLS_PARASITICS)/$*.spef)
+	GLS_CORNER=$* GLS_ODB=$< GLS_SPEF=$(GLS_PARASITICS)/$*.spef GLS_SDC=constraints/hpt_top.func.sdc GLS_SDF=$@ \
+	  $(PLACE_ROUTE) -exit flow/gls_sdf.tcl > $(GLS)/sdf.$*.log 2>&1 || $(call view_log,$(GLS)/sdf.$*.log)
 
 # The shell in tests/gls takes the name hpt_top, so the netlist's top is renamed.
 $(GLS)/hpt_top_routed.v: $(FINAL_NETLIST)
@@ -1175,29 +1210,59 @@ $(GLS)/hpt_top_routed.v: $(FINAL_NETLIST)
 	sed 's/^module hpt_top (/module hpt_top_routed (/' $< > $@
 	@test $$(grep -c '^module hpt_top_routed (' $@) -eq 1 || { rm $@; echo "check-gls-timed FAIL: no hpt_top in $<"; exit 1; }
 
-# $(call run_gls,LABEL,TOP,PASS_PATTERN,PLUSARGS)
-run_gls = { $(call CHECK_SIM_TIMED,$(2).dut.block,$(GLS_DIR)/hpt_top.sdf,$(GLS_DIR)/$(1).violations) \
-    -f $(GLS_DIR)/$(2).f --top $(2) $(4) > $(GLS_DIR)/$(1).log 2>&1; status=$$?; \
-  $(call GLS_VERDICT,$(1),$(GLS_DIR)/$(1).log,$(GLS_DIR)/$(1).violations,$(3)); }
+# One run, from the files that check-gls-timed prepares in GLS_DIR. The
+# recipe always succeeds and leaves its verdict line in the target.
+gls_corner = $(firstword $(subst ., ,$*))
+gls_test = $(word 2,$(subst ., ,$*))
+gls_top = $(or $(GLS_TOP_$(gls_test)),hpt_tb)
 
-check-gls-timed: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_routed.v
+$(GLS_DIR)/%.verdict:
+	@start=$$(date +%s); \
+	$(call CHECK_SIM_TIMED,$(GLS_DELAYS_$(gls_corner)),$(gls_top).dut.block,$(GLS_DIR)/hpt_top.$(gls_corner).sdf,$(GLS_DIR)/$*.violations) \
+	  -f $(GLS_DIR)/$(gls_top).f --top $(gls_top) +clock_lead_ns=$(GLS_LAG_$(gls_corner)) $$(cat $(GLS_DIR)/$(gls_test).args) \
+	  > $(GLS_DIR)/$*.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	$(call GLS_VERDICT,$(gls_corner) $(gls_test),$(GLS_DIR)/$*.log,$(GLS_DIR)/$*.violations,$(GLS_PASS_$(gls_top)),$(GLS_DELAYS_$(gls_corner))) \
+	  > $@ 2>&1 || true
+
+check-gls-timed: $(CHECKS)/cells/cells.f $(GLS_SDFS) $(GLS)/hpt_top_routed.v
 	@rm -rf $(GLS_DIR) && mkdir -p $(GLS_DIR)
-	@python3 tests/gls/sdf_edit.py $(GLS)/hpt_top.ss.sdf $(GLS_DIR)/hpt_top.sdf --no-checks $(GLS_NO_CHECKS) \
-	  > $(GLS_DIR)/sdf_edit.txt 2>&1 || { cat $(GLS_DIR)/sdf_edit.txt; echo "$@ FAIL: the SDF could not be edited"; exit 1; }
-	@tail -1 $(GLS_DIR)/sdf_edit.txt
+	@$(foreach corner,$(GLS_CORNERS),python3 tests/gls/lag_bounds.py $(GLS)/sdf.$(corner).log $(GLS_LAG_$(corner)) \
+	  > $(GLS_DIR)/lag.$(corner).txt 2>&1 || { cat $(GLS_DIR)/lag.$(corner).txt; echo "$@ FAIL: the $(corner) lag of $(GLS_LAG_$(corner)) ns is not shown within its bounds"; exit 1; }; \
+	  tail -1 $(GLS_DIR)/lag.$(corner).txt;)
+	@$(foreach corner,$(GLS_RUN_CORNERS),python3 tests/gls/sdf_edit.py $(GLS)/hpt_top.$(corner).sdf $(GLS_DIR)/hpt_top.$(corner).sdf \
+	  --no-checks $(GLS_NO_CHECKS) $(GLS_EDIT_$(corner)) > $(GLS_DIR)/sdf_edit.$(corner).txt 2>&1 || \
+	  { cat $(GLS_DIR)/sdf_edit.$(corner).txt; echo "$@ FAIL: the $(corner) SDF could not be edited"; exit 1; }; \
+	  echo "$(corner) SDF: $$(grep -h ' rows ' $(GLS_DIR)/sdf_edit.$(corner).txt | sed 's/^ *//' | paste -sd, -)";)
 	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
 	  $(TB_DIR)/hpt_model.sv $(TB_DIR)/hpt_tb.sv; } > $(GLS_DIR)/hpt_tb.f
 	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
 	  tests/bist/hpt_bist_tb.sv; } > $(GLS_DIR)/hpt_bist_tb.f
+	@$(foreach test,$(GLS_TESTS),{ $(if $(GLS_ENTRY_$(test)),python3 tests/gls/plusargs.py $(SIGNOFF_CONFIG) $(GLS_ENTRY_$(test)) &&) \
+	  echo '$(GLS_ARGS_$(test))'; } > $(GLS_DIR)/$(test).args || { echo "$@ FAIL: no plusargs for $(test)"; exit 1; };)
+	@$(MAKE) --no-print-directory -j $(GLS_JOBS) -f $(firstword $(MAKEFILE_LIST)) GLS_DIR=$(GLS_DIR) \
+	  $(addprefix $(GLS_DIR)/,$(addsuffix .verdict,$(GLS_RUNS)))
 	@failed=0; \
-	$(call run_gls,workload,hpt_tb,^BENCH PASS,+test=workload $(if $(GLS_CORE_NS),+period_ns=$(GLS_CORE_NS))) || failed=1; \
-	$(call run_gls,bist,hpt_bist_tb,^PASS) || failed=1; \
-	$(call run_gls,bist-stuck,hpt_bist_tb,^PASS,+stuck=$(BIST_STUCK)) || failed=1; \
+	for run in $(GLS_RUNS); do \
+	  if [ -f $(GLS_DIR)/$$run.verdict ]; then cat $(GLS_DIR)/$$run.verdict; else echo "  $$run: FAIL, no verdict"; fi; \
+	  grep -q ': PASS, ' $(GLS_DIR)/$$run.verdict 2>/dev/null || failed=1; \
+	done; \
 	$(call verdict,$@)
+
+# Any failed run is enough for a refusal, so the fault targets run only the
+# workload at their corner. The SDFs and netlist of the outer make are kept.
+GLS_KEEP = -o $(LEVEL_ODB) $(addprefix -o ,$(GLS_SDFS)) -o $(GLS)/hpt_top_routed.v
 
 # The check must refuse the workload with core_clk at 0.75 ns, well below
 # the block's slow-corner paths. Without delays the netlist would pass.
-check-gls-timed-fault: $(CHECKS)/cells/cells.f $(GLS)/hpt_top.ss.sdf $(GLS)/hpt_top_routed.v
-	@$(call expect_refusal,$@,$(GLS)/fault.log,workload: FAIL.*timing violations,check-gls-timed \
-	  -o $(LEVEL_ODB) -o $(GLS)/hpt_top.ss.sdf -o $(GLS)/hpt_top_routed.v GLS_DIR=$(GLS)/fault GLS_CORE_NS=0.75)
+check-gls-timed-fault: $(CHECKS)/cells/cells.f $(GLS_SDFS) $(GLS)/hpt_top_routed.v
+	@$(call expect_refusal,$@,$(GLS)/fault.log,SS workload: FAIL.*timing violations,check-gls-timed \
+	  $(GLS_KEEP) GLS_DIR=$(GLS)/fault GLS_RUNS=SS.workload GLS_CORE_NS=0.75)
+	@echo "$@ PASS: the check refused it"
+
+# At the fast corner the check must refuse a hold miss: bit 0 of the epoch
+# timer and its feedback gate lose their delays (tests/gls/hold_fault.txt).
+check-gls-timed-hold-fault: $(CHECKS)/cells/cells.f $(GLS_SDFS) $(GLS)/hpt_top_routed.v
+	@$(call expect_refusal,$@,$(GLS)/hold_fault.log,FF workload: FAIL.*hold [0-9],check-gls-timed \
+	  $(GLS_KEEP) GLS_DIR=$(GLS)/hold_fault GLS_RUNS=FF.workload 'GLS_EDIT_FF=--shorten tests/gls/hold_fault.txt')
 	@echo "$@ PASS: the check refused it"

@@ -1,12 +1,14 @@
-# Slow-corner SDF of the final block for timed gate-level simulation
+# SDF of the final block at one corner (GLS_CORNER, SS or FF) for timed gate-level simulation
 
+# One corner a session. With several loaded, the fast view got slow delays.
+set corner $::env(GLS_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+  foreach group {AO_%1$s_%2$s_nldm_211120.lib.gz INVBUF_%1$s_%2$s_nldm_220122.lib.gz OA_%1$s_%2$s_nldm_211120.lib.gz
+                 SIMPLE_%1$s_%2$s_nldm_211120.lib.gz SEQ_%1$s_%2$s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
   }
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -35,10 +37,18 @@ set_input_delay -clock core_clk 0 [get_ports rpt_tready]
 set_output_delay -clock ing_clk 0 [get_ports link_ready]
 set_output_delay -clock core_clk 0 [get_ports {rpt_tvalid rpt_tdata[*] rpt_tlast}]
 
+puts "\n== corner $corner"
 puts "\n== clock latency"
 report_clock_latency
 puts "\n== outputs, latest and earliest"
 report_checks -path_delay max -to $outputs -format end -group_path_count 3
 report_checks -path_delay min -to $outputs -format end -group_path_count 3
-puts "\n== inputs, latest"
+puts "\n== inputs, latest and earliest"
 report_checks -path_delay max -from [concat $link_inputs [get_ports rpt_tready]] -format end -group_path_count 3
+report_checks -path_delay min -from [concat $link_inputs [get_ports rpt_tready]] -format end -group_path_count 3
+
+# closest hold paths between registers, for the hold fault
+# The scan inputs are left out, since scan_en is held low in these runs.
+puts "\n== registers, closest hold"
+set data_pins [get_pins -of_objects [all_registers] -filter "name == D"]
+report_checks -path_delay min -from [all_registers -clock_pins] -to $data_pins -group_path_count 5 -format end

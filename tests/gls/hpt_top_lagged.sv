@@ -1,12 +1,10 @@
 `timescale 1ns/1ps
 // Routed hpt_top behind registers whose clock lags the block's clock pins.
 // The benches expect outputs to change at a clock edge, and the block's own
-// take up to about 0.62 ns at the slow corner. Each clock therefore reaches
-// the netlist LAG_NS ahead of the bench's edge, and the outputs are taken
-// in at the bench's edge, as a top level's registers would take them.
-module hpt_top #(
-  parameter real LAG_NS = 0.7
-) (
+// take up to about 0.63 ns at the slow corner. Each clock therefore reaches
+// the netlist +clock_lead_ns=L ahead of the bench's edge, and the outputs are
+// taken in at the bench's edge, as a top level's registers would take them.
+module hpt_top (
   input  logic        ing_clk,
   input  logic        ing_rst_n,
   input  logic        link_valid,
@@ -51,6 +49,15 @@ module hpt_top #(
     .scan_out(scan_out)
   );
 
+  // The lead differs by corner, so it has no default.
+  real lag_ns;
+
+  initial begin
+    if (!$value$plusargs("clock_lead_ns=%f", lag_ns) || lag_ns <= 0.0)
+      $fatal(1, "hpt_top_lagged: no clock lead, give +clock_lead_ns=L");
+    $display("hpt_top_lagged: clock pins lead the bench's edges by %0.3f ns", lag_ns);
+  end
+
   // bench periods, from its first two rising edges
   real core_ns = 0.0;
   real ing_ns = 0.0;
@@ -60,8 +67,8 @@ module hpt_top #(
   always @(posedge core_clk) begin
     if (core_rise >= 0.0 && core_ns == 0.0) begin
       core_ns = $realtime - core_rise;
-      if (core_ns <= LAG_NS)
-        $fatal(1, "core_clk period %0.3f ns is not above the lag of %0.3f ns", core_ns, LAG_NS);
+      if (core_ns <= lag_ns)
+        $fatal(1, "core_clk period %0.3f ns is not above the lag of %0.3f ns", core_ns, lag_ns);
     end
     core_rise = $realtime;
   end
@@ -69,8 +76,8 @@ module hpt_top #(
   always @(posedge ing_clk) begin
     if (ing_rise >= 0.0 && ing_ns == 0.0) begin
       ing_ns = $realtime - ing_rise;
-      if (ing_ns <= LAG_NS)
-        $fatal(1, "ing_clk period %0.3f ns is not above the lag of %0.3f ns", ing_ns, LAG_NS);
+      if (ing_ns <= lag_ns)
+        $fatal(1, "ing_clk period %0.3f ns is not above the lag of %0.3f ns", ing_ns, lag_ns);
     end
     ing_rise = $realtime;
   end
@@ -80,15 +87,22 @@ module hpt_top #(
   // clock's high time.
   always @(core_clk)
     if (core_ns > 0.0)
-      core_clk_pin <= #(core_ns - LAG_NS) core_clk;
+      core_clk_pin <= #(core_ns - lag_ns) core_clk;
 
   always @(ing_clk)
     if (ing_ns > 0.0)
-      ing_clk_pin <= #(ing_ns - LAG_NS) ing_clk;
+      ing_clk_pin <= #(ing_ns - lag_ns) ing_clk;
 
   // outputs at the bench's edges
   always @(posedge ing_clk)
     link_ready <= link_ready_pin;
+
+  // ing_rst_n clears link_ready without a clock, so while it is low a 0 on
+  // the pin reaches the bench at once. The pin may have fallen at the
+  // block's own edge before the bench's, and then passes as ing_rst_n falls.
+  always @(ing_rst_n or link_ready_pin)
+    if (ing_rst_n === 1'b0 && link_ready_pin === 1'b0)
+      link_ready <= 1'b0;
 
   always @(posedge core_clk) begin
     rpt_tvalid <= rpt_tvalid_pin;

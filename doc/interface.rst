@@ -340,7 +340,8 @@ the fifth edge, and a release just before an ``ing_clk`` edge with the next
 that resolves late can add an edge, and the worst case of the clear path is
 then the eighth edge. The bench's ``release`` test (run ``+test=reset,release
 +seed=7``) releases each reset at 80 phases of the two clocks and checks
-the simulated column.
+the simulated column. It reaches each phase at any ratio of the two
+periods, by lengthening one low phase of ``ing_clk``.
 
 Ordering
 --------

@@ -36,6 +36,19 @@ modes; 48,291 placed cells, 2.14% SLVT; no router or DRC violation; IR drop
 and 17 of 20 in control logic; coverage 99.4% of lines and 98.7% of
 branches; the timing models within 3.3 ps of flat timing.
 
+Verification after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``95a644a`` changed the bench and the timed gate-level runs, and
+left the RTL, constraints, layout scripts and layouts of both releases as
+they were. The bench now reaches each clock phase that its reset tests ask
+for at any ratio of the clock periods, so it can be run at another core
+clock (``make bench-period``), and every run passed at a 1.0 ns core
+period on both levels. ``make check-gls-timed`` now runs the workload, the
+BIST and the reset and handshake tests with SS and with FF delays. Run 14,
+``make signoff`` on a clean checkout of that commit, signed off both levels
+again (*Run 13: the bench at any clock ratio, timed runs at both corners*).
+
 Hand-off contents
 ~~~~~~~~~~~~~~~~~
 

@@ -24,6 +24,8 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 10   ``6b4b112``  release            +97.3 ps   0     +9.7 ps    21 edges ¹  0     7,471 um2  ``run10_closing_release.rst``
 11   ``71aa1a7``  ECO 1, sign-off    +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
 12   ``71aa1a7``  release 1.1        +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
+13   ``95a644a``  bench, timed runs  +97.2 ps ³ 0     +9.7 ps    n/a         0     7,479 um2  ``run13_clock_ratio.rst``
+14   ``95a644a``  whole sign-off     +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run13_clock_ratio.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -31,6 +33,10 @@ tracks left, and none at the inside corner.
 
 ² The ECO routes only its own nets globally, and its detailed route ended
 with no violation.
+
+³ Run 13 ran the bench, mutants, coverage and timed gate-level runs on run
+12's layouts, so its layout figures are run 12's. Runs 13 and 14 give the
+figures of release 1.1, and release 1.0's are those of run 10.
 
 Run 02 used the working copy just before commit ``52d142f``, and run 01's
 synthesis is of ``bdc1bab``. Runs 03 and 04 built the RTL of ``c11929f``
@@ -43,6 +49,8 @@ build. Its layout is byte for byte that of run 07.
 Run 12 is the clean-checkout run of both levels and the release run of
 release 1.1, whose layout is byte for byte that of run 11. Its record is
 the last section of ``run11_eco1.rst``.
+Run 14 is the clean-checkout run of both levels with the bench of run 13.
+Its release 1.0 layout is byte for byte that of the earlier builds.
 Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.

@@ -47,7 +47,9 @@ clock (``make bench-period``), and every run passed at a 1.0 ns core
 period on both levels. ``make check-gls-timed`` now runs the workload, the
 BIST and the reset and handshake tests with SS and with FF delays. Run 14,
 ``make signoff`` on a clean checkout of that commit, signed off both levels
-again (*Run 13: the bench at any clock ratio, timed runs at both corners*).
+again, and ``signoff run signoff/hpt_top_eco1.toml --release`` on its build
+gave ``SIGNOFF PASS hpt_top_eco1: 30 passed`` (*Run 13: the bench at any
+clock ratio, timed runs at both corners*).
 
 Hand-off contents
 ~~~~~~~~~~~~~~~~~

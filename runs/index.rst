@@ -25,7 +25,7 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 11   ``71aa1a7``  ECO 1, sign-off    +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
 12   ``71aa1a7``  release 1.1        +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
 13   ``95a644a``  bench, timed runs  +97.2 ps ³ 0     +9.7 ps    n/a         0     7,479 um2  ``run13_clock_ratio.rst``
-14   ``95a644a``  whole sign-off     +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run13_clock_ratio.rst``
+14   ``95a644a``  release 1.1        +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run13_clock_ratio.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -49,8 +49,9 @@ build. Its layout is byte for byte that of run 07.
 Run 12 is the clean-checkout run of both levels and the release run of
 release 1.1, whose layout is byte for byte that of run 11. Its record is
 the last section of ``run11_eco1.rst``.
-Run 14 is the clean-checkout run of both levels with the bench of run 13.
-Its release 1.0 layout is byte for byte that of the earlier builds.
+Run 14 is the clean-checkout run of both levels with the bench of run 13,
+and the release run of release 1.1 on its build. Its release 1.0 layout is
+byte for byte that of the earlier builds.
 Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.

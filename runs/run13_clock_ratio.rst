@@ -175,7 +175,15 @@ run 12's (169 cells added, 103 removed, none resized or moved, 585 nets
 rerouted). The mutants and coverage inside the sign-off runs gave the
 figures of run 13's table. The clean checkout lay outside the project's
 own folder, so the lock check had nothing to compare, as in runs 10 and
-12. No release run (``--release``) was made on this build.
+12. The release run, ``signoff run signoff/hpt_top_eco1.toml --release``,
+was made on run 14's build from a checkout of the same commit beside the
+locked limits, at ``-j 6`` (75 minutes, partly beside CI)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  goals        6 of 6 items passed
+  PASS  record       27 of 27 items passed
+  SIGNOFF PASS hpt_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``check-gls-timed`` in the same run, on each level's own parasitics:
 

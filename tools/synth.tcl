@@ -52,7 +52,9 @@ set_keep_hierarchy hpt_reset_sync
 read_rtl -top hpt_top [file join $rtl_dir hpt_pkg.sv] \
   {*}[lsort [lsearch -all -inline -not [glob [file join $rtl_dir *.sv]] *hpt_pkg.sv]]
 # functional mode: synthesis adds no scan, and the test pins keep their logic
-read_sdc -read_dir /opt/signoff $root/constraints/hpt_top.func.sdc
+# SYNTH_SDC names another level's functional constraints.
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "$root/constraints/hpt_top.func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize
 report_results

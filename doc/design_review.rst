@@ -347,3 +347,70 @@ release 1.1 documents, and the tests are in the patched bench.
      - The ECO level's design file names the patched RTL, and its
        ``files.synth`` is the patched RTL's synthesis.
      - The ``equiv`` and ``rtl`` checks of the ``hpt_top_eco1`` sign-off.
+
+1 GHz grade review
+------------------
+
+Before the grade was built, a reader who had no part in its plan worked
+cases through the requirements and the plan in *The 1 GHz grade* of the
+specification, with release 1.1's sign-off timing and power tables moved
+to the new periods. It found no fault in the synchronizers, the reset
+lengths or hold at FF. Its four findings are below, and the plan carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The register files' clock taps lead the engine flops by about
+       110 ps at SS, which the plan counted as slack for every macro
+       path. It helps reads and costs writes: a flop to a macro input has
+       about 695 ps at 1.0 ns, not 920. 28 of the 60 endpoints within
+       30 ps are macro inputs, the worst the entry table's write mask from
+       ``link_select`` at +18 ps.
+     - Serious
+     - The plan states both budgets with the lead and lists the macro
+       inputs among the near-critical paths. If they still miss after the
+       tree, the taps give back up to 30 ps of FF lead (about 60 ps at SS),
+       which release 1.1's +40.8 ps FF hold at a macro input allows.
+     - The grade's timing after the tree and at sign-off (setup at SS,
+       hold at FF), in its run record.
+   * - G2
+     - ``rpt_tready`` drives the load enable of the whole output stage
+       and skid buffer (125 flops), not one flop. Its path took about
+       480 ps in release 1.1, so at 1.0 ns it keeps about 21 ps of the
+       500 ps that the 445 ps port budget leaves.
+     - Serious
+     - The plan budgets that path at 500 ps from the pin and checks it at
+       placement. If it misses, the ready goes into a pointer flop alone,
+       as a patch of its own.
+     - The grade's placed timing and the sign-off ``slack`` check of
+       ``hpt_top_1g``.
+   * - G3
+     - At 1 GHz the block's own drop at 1.25 times the virus rises to
+       about 1.19% on VDD and 1.30% on VSS. A controller that keeps
+       release 1.1's allowance for its own grid (1.87% on VSS) would reach
+       3.17%.
+     - Minor
+     - The grade's integration notes give the top level's remainder from
+       the grade's own measured map, and say that release 1.1's figures do
+       not apply.
+     - ``make grade-ir-map-final`` and the grade's integration notes.
+   * - G4
+     - The virus scaled only the slices and crossbar, but the ingress's
+       core side must also run at the slices' full rate. With it scaled,
+       r falls from about 0.919 to 0.912, below the 0.9167 that the locked
+       2.2% assumes.
+     - Minor
+     - The grade scales the whole ingress's dynamic power by 10/8 too
+       (``--also-scale ingress``), which errs toward a tighter limit, and
+       sets ``ir_drop_pct`` to 2.4 r from the measured r when that is
+       lower.
+     - ``make grade-power-virus``, and the ``ir`` check of the
+       ``hpt_top_1g`` sign-off against the configured limit.

@@ -365,3 +365,147 @@ merge's changed cones are ``pages_left``, the state, the header's N field
 and the last-beat flags, and the register answers' low seven bits change
 in ``hpt_regs``. In run 11 the script added 169 cells, removed 103 and
 moved none.
+
+The 1 GHz grade
+---------------
+
+The controller's next part runs its core domain at 1 GHz. Release 1.2 is
+release 1.1's function (release 1.0's RTL with ``eco/eco1.patch``) built
+again from synthesis to GDS with ``core_clk`` at 1.0 ns, as a level of its
+own, ``hpt_top_1g``. It keeps release 1.1's outline, pins, pin order and
+bumps, so it drops into the same place in the controller. Releases 1.0 and
+1.1 stay as they are: the grade has its own constraints, flow settings,
+design file and sign-off configuration, and its own build folder
+(``build/1g``). A shared script that takes a new variable keeps its old
+behaviour by default, and ``make signoff`` compares the rebuilt release 1.0
+and 1.1 final DEFs with their recorded checksums.
+
+============= ========= ============ =========== ========
+Clock         Period    Setup unc.   Hold unc.   Mode
+============= ========= ============ =========== ========
+``core_clk``  1.000 ns  30 ps        8 ps        func
+``ing_clk``   1.250 ns  37.5 ps      8 ps        func
+``scan_clk``  10 ns     300 ps       8 ps        shift
+============= ========= ============ =========== ========
+
+Rates and resets
+~~~~~~~~~~~~~~~~
+
+The link still brings at most one record per ``ing_clk`` cycle, which is
+0.8 records per core cycle, so the workload run counts up to 800 records a
+kilocycle and the bar is 792. The slices still take one record per core
+cycle (capacity 1,000, bar 990), measured with ``ing_clk`` at 0.9 ns. The
+FIFO pops faster than before against the same fill rate, so its depth and
+``link_ready`` threshold stand. The 20 ns minimum reset length is 20 core
+cycles and 16 link cycles. The slowest reset order of the reset sequence
+above takes 5.0 + 4.0 + 5.0 = 14.0 ns at the new ratio, and the read side
+leaves its reset at least 2.0 ns after ``core_rst_n`` rises, so 20 ns keeps
+its margin. The synchronizers stay two flops. A flop now has 970 ps to
+resolve instead of 1,078 ps, about 6.5 of the kit's SS flop time constants
+(15 to 20 ps) fewer than before, which still leaves an MTBF far above the
+part's life at these toggle rates.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+=========== ========== ========== ====================================================
+Ports       Delay      Clock      Margin left inside the block
+=========== ========== ========== ====================================================
+``link_*``  560 ps     ing_clk    1,250 - 560 - 37.5 = 652 ps, unchanged
+``rpt_*``   445 ps     core_clk   1,000 - 445 - 30 = 525 ps from the output flop
+``scan_*``  5,000 ps   scan_clk   half the shift period each way
+=========== ========== ========== ====================================================
+
+The report data and ``rpt_tlast`` leave flops beside their pins, whose
+clock-to-output and output buffer take about 120 ps at SS, so 525 ps is
+ample. ``rpt_tvalid`` is ``out_valid`` gated by the stream's open flag,
+about 320 ps at SS. ``rpt_tready`` is the tight one. With the stream's open
+flag it forms the load enable of the whole output stage and skid buffer,
+125 flops, so its budget is 1,000 - 445 - 30 - 25 (setup) = 500 ps from
+the pin to those flops' D pins. In release 1.1 that path takes about
+480 ps, so it keeps about 20 ps at 1.0 ns, and the grade's placement must
+show it closed with the enable's buffer tree balanced.
+
+Inside the core domain, a cycle leaves 970 ps after uncertainty. The
+register files' clock taps lead the engine flops by about 110 ps at SS,
+which gives their read paths that much and takes it from the paths into
+them. A path from a macro read to a flop then has about 1,000 - 30 + 110 -
+240 - 25 = 815 ps of logic, and a path from a flop to a macro input
+(write mask, address, data, read enable) about 1,000 - 30 - 110 - 50 - 115
+(clock to output) = 695 ps. The crossings keep a maximum delay of one
+core period, now 1,000 ps, in both directions. Hold is set by the clock
+tree and the cells, not by the period, so the FF hold figures carry over,
+and the flow keeps its 10 ps hold margin.
+
+Where the setup margin comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's worst setup path has +97.2 ps at 1.111 ns. With 111 ps less
+period and 3.3 ps less uncertainty it would miss by about 10 ps at 1.0 ns.
+In release 1.1's sign-off timing only that endpoint would miss, but 60
+more would have under 30 ps and about 1,060 under 100 ps. Of those 60,
+28 are register-file inputs (the entry table's write mask from
+``link_select`` is the worst, +18 ps at 1.0 ns), 8 are the output stage
+behind ``rpt_tready`` (+21 ps), and the rest are the hold buffer's blocked
+flags and slots in the ingress, the merge's page count and slice engine
+registers. The logic paths are 15 to 20 cells, almost all RVT and LVT.
+The margin is planned from the following, in this order:
+
+1. Synthesis at 1.0 ns, so the logic is mapped for the new period rather
+   than resized from a 1.111 ns netlist. The synthesis script and its cell
+   list are unchanged.
+2. Repair at placement, after the tree and after global route against the
+   1.0 ns constraints, with SLVT free for the flow to use. Release 1.1 uses
+   2.15% SLVT against a limit of 32%, and the project's own VT check
+   measures the share on the final layout. A swap to SLVT takes 10 to 15 ps
+   off a 20-cell path.
+3. The routed-database timing ECO, which already runs in the flow.
+
+If the paths into the register files still miss after the tree, the
+taps can give back part of their lead. Release 1.1's worst FF hold at a
+register-file input is +40.8 ps with a 55 ps lead at FF, so about 30 ps of
+FF lead (about 60 ps at SS) can go with 10 ps of hold left. If the output
+stage behind ``rpt_tready`` misses, its RTL can take the ready into a
+pointer flop alone. Either RTL change for speed is a patch of its own
+applied after ``eco/eco1.patch``, with the reason from a placed or routed
+timing report.
+
+Floorplan, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, core area, pins, pin order and bump pattern are release
+1.1's, and the grade's sign-off configuration checks them against release
+1.1's final DEF. The floorplan scripts are shared, so the macros, base
+grid and local straps come out as in release 1.1 unless a report gives a
+reason to move them. The grade's synthesized netlist is expected to be
+somewhat larger, which the 60% placement density and the 52% starting
+utilization absorb. The clock tree is built by the same scripts: the
+register files still take an earlier tap than the engine flops (about
+110 ps at SS), which gives their read paths as much time.
+
+IR drop at 1 GHz
+~~~~~~~~~~~~~~~~
+
+Each register file counts 2.22 mW (2.0 mW at 900 MHz, scaled with the
+clock). The workload run at 1.0 ns gives the window's power, and the power
+script composes the virus from it with the slices' and crossbar's dynamic
+power scaled by 10/8, because the 800 MHz link feeds 0.8 of their rate at
+1 GHz, plus the merge and stream power of a report window. The ingress's
+core side (pop, decode, hash, in-flight tables and hold buffer) must also
+run at the slices' full rate in the virus, so the grade scales the whole
+ingress's dynamic power by 10/8 as well. That overstates the virus by the
+FIFO's write side, about 0.15 mW, which errs toward a tighter limit. From
+run 07's table scaled to 1 GHz, r is about 0.912 with the ingress scaled
+and 0.919 without. The locked limit of 2.2% takes r = 0.9167 (3 / 1.25 x
+0.9167), so the measured r is expected to set the grade's limit to 2.4 r,
+about 2.19%, in its configuration.
+
+The composed virus rises about 15% over release 1.1 (46.0 mW against
+40.1 mW, most of it the register files), so the project's map at 1.25
+times the virus is expected near 1.2% on VDD and 1.3% on VSS, and the
+sign-off command's check near 1.9%, all within their limits without new
+straps. A tile over 2.7% is a hot spot, cleared as in release 1.0. The
+block's own drop is larger than release 1.1's, so the top level's share
+of the 3% is smaller at 1 GHz. The grade's integration notes give the
+remainder from the grade's measured map, and release 1.1's figures do not
+apply to it.

@@ -19,6 +19,19 @@ LEVEL_ODB ?= $(BUILD)/final.odb
 LEVEL_DIR ?= $(WORK_HOME)/final
 TB_DIR ?= tb
 
+# The flow settings, constraints (LEVEL_SDC.MODE.sdc) and core period of the
+# level that the flow builds. The 1 GHz grade passes its own (GRADE_LEVEL).
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SETTINGS ?= flow/config.mk
+FLOW_ARGS ?=
+LEVEL_SDC ?= constraints/hpt_top
+LEVEL_CORE_NS ?= 1.111
+export LEVEL_SDC
+export SYNTH_SDC = $(CURDIR)/$(LEVEL_SDC).func.sdc
+
+# benches other than the sign-off bench take the period from +period_ns
+LEVEL_PERIOD = $(if $(filter-out 1.111,$(LEVEL_CORE_NS)),+period_ns=$(LEVEL_CORE_NS))
+
 # ECO 1 builds in a folder of its own
 ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
@@ -28,7 +41,7 @@ ECO1_EDITS := $(ECO1)/edits.json
 # The netlist comes from our own synthesis step, so the flow is told that
 # its synthesis results are up to date.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) $(FLOW_ARGS) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -57,19 +70,19 @@ endef
 
 # synthesis
 $(BUILD)/stamps/synth: FORCE
-	$(call hash_inputs,$(RTL_FILES) tools/synth.tcl constraints/hpt_top.func.sdc constraints/hpt_top.flow.sdc,$(SYNTHESIS) $(NUM_CORES))
+	$(call hash_inputs,$(RTL_FILES) tools/synth.tcl $(LEVEL_SDC).func.sdc $(LEVEL_SDC).flow.sdc,$(SYNTHESIS) $(NUM_CORES))
 
 $(NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(@D) $(RESULTS)
 	NUM_CORES=$(NUM_CORES) $(SYNTHESIS) $@ $(RTL_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	python3 flow/unit_cells.py $@ | tee $(@D)/units.txt
 	cp $@ $(RESULTS)/1_2_yosys.v
-	cp constraints/hpt_top.flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(LEVEL_SDC).flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
 # floorplan: outline, pins, macros, taps, grid and bumps, scan flops
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl flow/hot_spots.tcl,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl flow/hot_spots.tcl,$(NUM_CORES))
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	$(FLOW) do-floorplan
@@ -77,7 +90,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 
 # placement: global, scan stitch, detailed with timing repair
 $(BUILD)/stamps/place: $(BUILD)/floorplan.odb FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl,$(NUM_CORES))
 
 $(BUILD)/placed.odb: $(BUILD)/stamps/place
 	$(FLOW) do-place
@@ -85,7 +98,7 @@ $(BUILD)/placed.odb: $(BUILD)/stamps/place
 
 # clock tree: register file taps, repair against the built tree
 $(BUILD)/stamps/cts: $(BUILD)/placed.odb FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl constraints/hpt_top.flow.sdc,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl $(LEVEL_SDC).flow.sdc,$(NUM_CORES))
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	$(FLOW) do-cts
@@ -93,7 +106,7 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 
 # global route with repair on its parasitics
 $(BUILD)/stamps/grt: $(BUILD)/cts.odb FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl flow/pin_access.tcl,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl flow/pin_access.tcl,$(NUM_CORES))
 
 $(BUILD)/grt.odb: $(BUILD)/stamps/grt
 	$(FLOW) do-5_1_grt
@@ -102,7 +115,7 @@ $(BUILD)/grt.odb: $(BUILD)/stamps/grt
 
 # detailed route and filler cells
 $(BUILD)/stamps/route: $(BUILD)/grt.odb FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl,$(NUM_CORES))
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -111,7 +124,7 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 
 # timing ECO on the routed layout, whose result the final stage takes
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl flow/eco.tcl tools/tools.mk,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl flow/eco.tcl tools/tools.mk,$(NUM_CORES))
 
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
@@ -122,7 +135,7 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 FINAL_DIR := $(WORK_HOME)/final
 
 $(BUILD)/stamps/final: $(BUILD)/eco.odb FORCE
-	$(call hash_inputs,$< flow/config.mk flow/layer_rc.tcl,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl,$(NUM_CORES))
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
@@ -140,7 +153,7 @@ reports: $(foreach stage,cts grt route final,$(BUILD)/$(stage).report.txt)
 $(BUILD)/cts.report.txt: STAGE_PARASITICS = placement
 $(BUILD)/grt.report.txt: STAGE_PARASITICS = global_routing
 $(BUILD)/route.report.txt $(BUILD)/final.report.txt: STAGE_PARASITICS = extracted
-$(BUILD)/%.report.txt: $(BUILD)/%.odb flow/stage_report.tcl flow/clock_report.tcl constraints/hpt_top.flow.sdc
+$(BUILD)/%.report.txt: $(BUILD)/%.odb flow/stage_report.tcl flow/clock_report.tcl $(LEVEL_SDC).flow.sdc
 	STAGE_ODB=$< STAGE_PARASITICS=$(STAGE_PARASITICS) $(PLACE_ROUTE) -exit flow/stage_report.tcl > $@ 2>&1
 
 # DEF for sign-off and pictures
@@ -168,7 +181,7 @@ doc-picture: $(FINAL_DIR)/hpt_top.def flow/picture.tcl
 doc-pins: $(FINAL_DIR)/hpt_top.def flow/pin_table.py
 	python3 flow/pin_table.py $< doc/pins.rst --pins 155
 
-$(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl constraints/hpt_top.func.sdc
+$(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl $(LEVEL_SDC).func.sdc
 	PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/timing.tcl > $@ 2>&1
 
 # crossbar under the inside corner
@@ -226,7 +239,7 @@ crossbar-report-fault:
 FLOORPLAN_CHECK_ODB ?= $(BUILD)/placed.odb
 
 check-floorplan: $(FLOORPLAN_CHECK_ODB)
-	FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
+	FLOW_SETTINGS="$(FLOW_SETTINGS)" FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
 
 # The bump check must fail with the VSS pads moved half a pitch north, where
 # the south arm keeps none.
@@ -305,7 +318,7 @@ views-check-fault: $(BUILD)/final.odb flow/views_layout.tcl flow/views_check.tcl
 # constraints with set_driving_cell taken out, and the top level drives the
 # ports itself. It relates the arcs of a clock to that clock's first pin,
 # which flow/views_timing.tcl mends for the shift clock.
-$(VIEW_WORK)/hpt_top.%.sdc: constraints/hpt_top.%.sdc
+$(VIEW_WORK)/hpt_top.%.sdc: $(LEVEL_SDC).%.sdc
 	@mkdir -p $(@D)
 	sed -E '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@ || { rm $@; false; }
@@ -325,7 +338,7 @@ $(VIEWS)/hpt_top.%.lib: $(LEVEL_ODB) $(VIEW_SPEFS) $(addprefix $(VIEW_WORK)/hpt_
 	  $(PLACE_ROUTE) -exit flow/views_timing.tcl > $(VIEW_WORK)/$*.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.log)
 
 # constraints of each mode, as read on the routed block
-$(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(LEVEL_ODB) $(VIEWS)/hpt_top.slow.spef flow/views_sdc.tcl
+$(VIEWS)/hpt_top.%.sdc: $(LEVEL_SDC).%.sdc $(LEVEL_ODB) $(VIEWS)/hpt_top.slow.spef flow/views_sdc.tcl
 	VIEW_MODE_SDC=$< VIEW_ODB=$(LEVEL_ODB) VIEW_SPEF=$(VIEWS)/hpt_top.slow.spef VIEW_SDC=$@ \
 	  $(PLACE_ROUTE) -exit flow/views_sdc.tcl > $(VIEW_WORK)/$*.sdc.log 2>&1 || $(call view_log,$(VIEW_WORK)/$*.sdc.log)
 
@@ -341,7 +354,8 @@ $(VIEWS)/hpt_top.%.sdc: constraints/hpt_top.%.sdc $(LEVEL_ODB) $(VIEWS)/hpt_top.
 VIEW_TOLERANCE := 5
 VIEW_TIMEOUT := 600
 VIEW_TOP := tests/cases/abstract_top
-VIEW_TIMING_FILES := $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/hpt_top.v $(VIEW_TOP).v $(VIEW_TOP).func.sdc $(VIEW_TOP).shift.sdc \
+VIEW_TOP_SDC ?= $(VIEW_TOP)
+VIEW_TIMING_FILES := $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/hpt_top.v $(VIEW_TOP).v $(VIEW_TOP_SDC).func.sdc $(VIEW_TOP_SDC).shift.sdc \
   flow/views_timing_check.tcl flow/views_timing_compare.py
 
 # $(call view_timing,MODEL DIR,WORK DIR) prints one line for each fault and
@@ -349,12 +363,12 @@ VIEW_TIMING_FILES := $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/hpt_top.v $(VIEW_TOP)
 view_timing = rm -rf $(2) && mkdir -p $(2); failed=0; \
   for case in $(VIEW_CASES); do \
     mode=$${case%.*}; corner=$${case\#*.}; \
-    VIEW_CORNER=$$corner VIEW_TOP=$(VIEW_TOP).v VIEW_TOP_SDC=$(VIEW_TOP).$$mode.sdc \
+    VIEW_CORNER=$$corner VIEW_TOP=$(VIEW_TOP).v VIEW_TOP_SDC=$(VIEW_TOP_SDC).$$mode.sdc \
       VIEW_MODEL=$(1)/hpt_top.$$case.lib VIEW_SLACKS=$(2)/$$case.abstract.txt \
       timeout $(VIEW_TIMEOUT) $(PLACE_ROUTE) -exit flow/views_timing_check.tcl > $(2)/$$case.abstract.log 2>&1 || \
       { echo "views-timing-check FAIL: $$mode $$corner: the timing with the model stopped, see $(2)/$$case.abstract.log"; \
         failed=1; continue; }; \
-    VIEW_CORNER=$$corner VIEW_TOP=$(VIEW_TOP).v VIEW_TOP_SDC=$(VIEW_TOP).$$mode.sdc \
+    VIEW_CORNER=$$corner VIEW_TOP=$(VIEW_TOP).v VIEW_TOP_SDC=$(VIEW_TOP_SDC).$$mode.sdc \
       VIEW_NETLIST=$(VIEWS)/hpt_top.v VIEW_SPEF=$(VIEWS)/hpt_top.$$corner.spef VIEW_SLACKS=$(2)/$$case.flat.txt \
       timeout $(VIEW_TIMEOUT) $(PLACE_ROUTE) -exit flow/views_timing_check.tcl > $(2)/$$case.flat.log 2>&1 || \
       { echo "views-timing-check FAIL: $$mode $$corner: the flat timing stopped, see $(2)/$$case.flat.log"; \
@@ -451,7 +465,7 @@ RESET_X_DIR ?= $(CHECKS)/reset_x
 # $(call reset_x_rtl,DIR,RTL_FILES)
 reset_x_rtl = printf '%s\n' $(filter %_pkg.sv,$(2)) $(filter-out %_pkg.sv,$(2)) $(MACRO_MODEL) \
     $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset_x/hpt_reset_x_tb.sv > $(1)/rtl.f; \
-  $(call run_bench,rtl,$(1)/rtl.log,$(CHECK_SIM) -f $(1)/rtl.f --top hpt_reset_x_tb)
+  $(call run_bench,rtl,$(1)/rtl.log,$(CHECK_SIM) -f $(1)/rtl.f --top hpt_reset_x_tb $(LEVEL_PERIOD))
 
 check-reset-x: $(CHECKS)/cells/cells.f $(filter $(NETLIST),$(RESET_X_NETLIST))
 	@mkdir -p $(RESET_X_DIR)
@@ -459,7 +473,7 @@ check-reset-x: $(CHECKS)/cells/cells.f $(filter $(NETLIST),$(RESET_X_NETLIST))
 	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(RESET_X_NETLIST) tests/reset_x/hpt_reset_x_tb.sv; } > $(RESET_X_DIR)/netlist.f
 	@failed=0; \
 	$(call reset_x_rtl,$(RESET_X_DIR),$(RTL_FILES)) || failed=1; \
-	$(call run_bench,netlist,$(RESET_X_DIR)/netlist.log,$(CHECK_SIM_NETLIST) -f $(RESET_X_DIR)/netlist.f --top hpt_reset_x_tb) || failed=1; \
+	$(call run_bench,netlist,$(RESET_X_DIR)/netlist.log,$(CHECK_SIM_NETLIST) -f $(RESET_X_DIR)/netlist.f --top hpt_reset_x_tb $(LEVEL_PERIOD)) || failed=1; \
 	$(call verdict,$@)
 
 # The reset check must fail on the RTL with the reset of the stream's
@@ -522,8 +536,8 @@ check-bist: $(CHECKS)/cells/cells.f $(filter $(CHECKS)/placed.v,$(BIST_NETLIST))
 	@grep -q 'stuck=' $(BIST_MODEL) || { echo "$@ FAIL: $(BIST_MODEL) has no stuck-at option"; exit 1; }
 	@{ cat $<; printf '%s\n' $(BIST_MODEL) $(BIST_NETLIST) tests/bist/hpt_bist_tb.sv; } > $(BIST_DIR)/netlist.f
 	@failed=0; \
-	$(call run_bench,clean,$(BIST_DIR)/clean.log,$(CHECK_SIM_NETLIST) -f $(BIST_DIR)/netlist.f --top hpt_bist_tb) || failed=1; \
-	$(call run_bench,stuck $(BIST_STUCK),$(BIST_DIR)/stuck.log,$(CHECK_SIM_NETLIST) -f $(BIST_DIR)/netlist.f --top hpt_bist_tb +stuck=$(BIST_STUCK)) || failed=1; \
+	$(call run_bench,clean,$(BIST_DIR)/clean.log,$(CHECK_SIM_NETLIST) -f $(BIST_DIR)/netlist.f --top hpt_bist_tb $(LEVEL_PERIOD)) || failed=1; \
+	$(call run_bench,stuck $(BIST_STUCK),$(BIST_DIR)/stuck.log,$(CHECK_SIM_NETLIST) -f $(BIST_DIR)/netlist.f --top hpt_bist_tb +stuck=$(BIST_STUCK) $(LEVEL_PERIOD)) || failed=1; \
 	$(call verdict,$@)
 
 # The BIST check must refuse macros whose bit 0 always reads 1.
@@ -588,11 +602,11 @@ check-scan-capture-fault: $(filter $(CHECKS)/placed.v $(CHECKS)/final.v,$(SCAN_C
 # Each step prints its time. Coverage is in CI_SIGNOFF_ONLY since the RTL
 # freeze.
 
-.PHONY: ci ci-signoff ci-signoffs ci-eco1 ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
+.PHONY: ci ci-release ci-placed ci-signoff ci-signoffs ci-eco1 ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
 
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_FUNC_SDC ?= constraints/hpt_top.func.sdc
-CI_SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
+CI_FUNC_SDC ?= $(LEVEL_SDC).func.sdc
+CI_SDC_FILES ?= $(sort $(wildcard $(LEVEL_SDC).*.sdc))
 CI_FAULT := $(BUILD)/ci_fault
 CI_EQUIV := $(BUILD)/equivalence
 
@@ -607,6 +621,12 @@ ci_step = @start=$$(date +%s); \
 ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,check-tools)
+	$(call ci_step,eco1-src)
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-release ci-1g
+	@echo "ci: all steps passed"
+
+# release 1.0 and 1.1, side by side with the 1 GHz grade
+ci-release:
 	$(call ci_step,ci-signoffs)
 	$(call ci_step,place)
 	$(call ci_step,ci-checks)
@@ -622,7 +642,14 @@ ci:
 	$(call ci_step,check-reset-x-fault)
 	$(call ci_step,check-scan-fault)
 	$(call ci_step,check-bist-fault)
-	@echo "ci: all steps passed"
+	@echo "ci: release 1.0 and 1.1 steps passed"
+
+# the placed-database steps, for the level that make's variables give
+ci-placed:
+	$(call ci_step,place)
+	$(call ci_step,ci-checks)
+	$(call ci_step,ci-early)
+	$(call ci_step,ci-equivalence)
 
 # sign-off runs
 # $(call ci_signoff,OPTIONS,LOG,VERDICTS[,CONFIG]) passes only on one of
@@ -647,7 +674,7 @@ ci-eco1: $(ECO1_SRC)/patched
 	$(call ci_signoff,--only $(CI_ECO1_ONLY) --out $(BUILD)/signoff-ci-eco1,$(BUILD)/signoff-ci-eco1.txt,PARTIAL|OPEN,signoff/hpt_top_eco1.toml)
 
 ci-early: $(BUILD)/placed.def
-	$(call ci_signoff,--early $< --out $(BUILD)/signoff-early,$(BUILD)/signoff-early.txt,PARTIAL)
+	$(call ci_signoff,--early $< --out $(BUILD)/signoff-early,$(BUILD)/signoff-early.txt,PARTIAL,$(SIGNOFF_CONFIG))
 
 # ---------------------------------------------------------------------------
 # The bench at another core_clk period
@@ -766,6 +793,10 @@ POWER_SPEF ?=
 POWER_UPDATE ?= $(POWER)/update.tsv
 POWER_REPORT ?= $(POWER)/report.tsv
 IR_SCALE ?= 1.25
+# virus composition: the link's share of the slices' rate, and each macro's mW
+POWER_RATE_SCALE ?= 9/8
+POWER_MACRO_MW ?= 2.0
+POWER_ALSO_SCALED ?=
 IR_LIMIT_PCT ?= 3.0
 IR_HOT_PCT ?= 2.7
 VT_DESIGN ?= $(POWER_DEF)
@@ -787,7 +818,7 @@ $(POWER)/netlist.v: $(POWER_DEF) flow/power_setup.tcl flow/power_netlist.tcl
 $(POWER)/update.vcd $(POWER)/report.vcd: $(POWER)/%.vcd: $(POWER)/netlist.v $(CHECKS)/cells/cells.f $(MACRO_MODEL) \
     $(TB_DIR)/hpt_model.sv $(TB_DIR)/hpt_tb.sv flow/power_window.sv
 	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODEL) $< $(TB_DIR)/hpt_model.sv $(TB_DIR)/hpt_tb.sv flow/power_window.sv; } > $(POWER)/$*.f
-	$(CHECK_SIM_NETLIST) -f $(POWER)/$*.f --top hpt_tb +test=workload +window=$* +dump=$@ > $(POWER)/$*.sim.log 2>&1 || \
+	$(CHECK_SIM_NETLIST) -f $(POWER)/$*.f --top hpt_tb +test=workload +window=$* +dump=$@ $(LEVEL_PERIOD) > $(POWER)/$*.sim.log 2>&1 || \
 	  $(call power_log,$(POWER)/$*.sim.log)
 	@! grep -m5 -E '^(ERROR|BENCH FAIL)' $(POWER)/$*.sim.log || { rm -f $@; false; }
 	@grep "POWER WINDOW" $(POWER)/$*.sim.log
@@ -799,7 +830,7 @@ $(POWER)/update.tsv $(POWER)/report.tsv: $(POWER)/%.tsv: $(POWER)/%.vcd flow/pow
 
 $(POWER)/virus.txt: $(POWER_UPDATE) $(POWER_REPORT) $(POWER)/update.tsv flow/power_virus.py
 	python3 flow/power_virus.py --update $(POWER_UPDATE) --report $(POWER_REPORT) --units $(POWER)/update.tsv \
-	  --out $@ --instances $(POWER)/virus.tsv
+	  --rate-scale $(POWER_RATE_SCALE) --macro-mw $(POWER_MACRO_MW) $(if $(POWER_ALSO_SCALED),--also-scale $(POWER_ALSO_SCALED)) --out $@ --instances $(POWER)/virus.tsv
 
 # IR drop of both rails at IR_SCALE times the virus
 # $(call ir_map,DIR,BUMPS,DEF,LABEL,OPTIONS) runs the analysis and the map, with
@@ -975,7 +1006,7 @@ check-bist-idle-fault: $(POWER)/netlist.v $(POWER)/update.f flow/gated_clock_act
 	  > $(CHECKS)/bist_idle_fault/netlist.v
 	@! cmp -s $(POWER)/netlist.v $(CHECKS)/bist_idle_fault/netlist.v || { echo "$@ FAIL: the gate was not changed"; exit 1; }
 	@sed 's|^$(POWER)/netlist.v$$|$(CHECKS)/bist_idle_fault/netlist.v|' $(POWER)/update.f > $(CHECKS)/bist_idle_fault/update.f
-	@$(CHECK_SIM_NETLIST) -f $(CHECKS)/bist_idle_fault/update.f --top hpt_tb +test=workload +window=update \
+	@$(CHECK_SIM_NETLIST) -f $(CHECKS)/bist_idle_fault/update.f --top hpt_tb +test=workload +window=update $(LEVEL_PERIOD) \
 	  +dump=$(CHECKS)/bist_idle_fault/update.vcd > $(CHECKS)/bist_idle_fault/sim.log 2>&1 || \
 	  { echo "$@ FAIL: the window did not simulate, see $(CHECKS)/bist_idle_fault/sim.log"; exit 1; }
 	@if python3 flow/gated_clock_activity.py --netlist $(CHECKS)/bist_idle_fault/netlist.v \
@@ -1081,6 +1112,49 @@ views: eco1
 views-1.0: views-level
 
 # ---------------------------------------------------------------------------
+# The 1 GHz grade, hpt_top_1g
+# Release 1.1's RTL (the patched copy of make eco1-src) built again from
+# synthesis with core_clk at 1.0 ns, in build/1g. The flow, checks and views
+# are release 1.0's targets, run in a make of their own with the grade's
+# settings, constraints and period.
+
+.PHONY: grade signoff-1g ci-1g ci-1g-signoff
+
+GRADE := $(BUILD)/1g
+GRADE_LEVEL = BUILD=$(GRADE) NUM_CORES=$(GRADE_CORES) RTL_DIR=$(ECO1_SRC)/rtl TB_DIR=$(ECO1_SRC)/tb \
+  FLOW_CONFIG=grade/config.mk FLOW_SETTINGS="flow/config.mk grade/config.mk" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
+  LEVEL_SDC=constraints/hpt_top_1g LEVEL_CORE_NS=1.0 VIEW_TOP_SDC=tests/cases/abstract_top_1g \
+  SIGNOFF_CONFIG=signoff/hpt_top_1g.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_1g SIGNOFF_LOG=$(BUILD)/signoff-1g \
+  POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF)
+
+# The grade's flow runs on 8 threads, which its results depend on.
+GRADE_CORES := 8
+
+# clock lead of the grade's pins over the benches' edges in the timed runs, in ns
+GRADE_LAG_SS := 0.7
+GRADE_LAG_FF := 0.5
+
+# make grade-TARGET runs any target of release 1.0 on the grade, such as
+# make grade-place or make grade-check-vt.
+grade-%: $(ECO1_SRC)/patched
+	@$(MAKE) --no-print-directory $(GRADE_LEVEL) $*
+
+grade: grade-final
+
+signoff-1g: $(ECO1_SRC)/patched
+	@$(MAKE) --no-print-directory $(GRADE_LEVEL) final $(GRADE)/checks/final.v views-level
+	@$(MAKE) --no-print-directory $(GRADE_LEVEL) -o $(GRADE)/final.odb signoff-level
+
+# CI: the grade's RTL and bench, the flow through placement with the placed
+# checks, its early sign-off and the equivalence of the placed netlist
+ci-1g-signoff: $(ECO1_SRC)/patched
+	$(call ci_signoff,--only $(CI_ECO1_ONLY) --out $(BUILD)/signoff-ci-1g,$(BUILD)/signoff-ci-1g.txt,PARTIAL|OPEN,signoff/hpt_top_1g.toml)
+
+ci-1g: ci-1g-signoff
+	@$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-placed
+	@echo "ci: 1 GHz grade steps passed"
+
+# ---------------------------------------------------------------------------
 # Whole sign-off
 # make signoff builds release 1.0 and ECO 1 from whatever build/ holds
 # (everything, in a clean checkout), and runs the sign-off command on each
@@ -1144,7 +1218,35 @@ signoff:
 	@failed=0; \
 	echo "== hpt_top (release 1.0)"; $(MAKE) --no-print-directory signoff-1.0 || failed=1; \
 	echo "== hpt_top_eco1 (release 1.1)"; $(MAKE) --no-print-directory signoff-eco1 || failed=1; \
-	[ $$failed -eq 0 ] && echo "signoff: both levels passed" || { echo "signoff: a level failed"; exit 1; }
+	echo "== release 1.0 and 1.1 layouts"; $(MAKE) --no-print-directory check-release-defs || failed=1; \
+	echo "== hpt_top_1g (release 1.2)"; $(MAKE) --no-print-directory signoff-1g || failed=1; \
+	[ $$failed -eq 0 ] && echo "signoff: every level passed" || { echo "signoff: a level failed"; exit 1; }
+
+# The grade shares release 1.0's scripts, whose new variables must leave
+# the release 1.0 and 1.1 final DEFs byte for byte as recorded in
+# RELEASE_DEF_SUMS (sha256 and path in the build folder).
+.PHONY: check-release-defs check-release-defs-fault
+RELEASE_DEF_SUMS ?= signoff/release_defs.sha256
+
+check-release-defs:
+	@failed=0; checked=0; \
+	while read -r sum path; do \
+	  case "$$sum" in ''|'#'*) continue ;; esac; checked=$$((checked + 1)); \
+	  if [ ! -f $(BUILD)/$$path ]; then echo "  $$path: missing"; failed=1; \
+	  elif [ "$$(sha256sum < $(BUILD)/$$path | cut -d' ' -f1)" = "$$sum" ]; then echo "  $$path: as recorded"; \
+	  else echo "  $$path: differs from the recorded layout"; failed=1; fi; \
+	done < $(RELEASE_DEF_SUMS); \
+	[ $$checked -eq 2 ] || { echo "  $(RELEASE_DEF_SUMS) lists $$checked layouts, not 2"; failed=1; }; \
+	$(call verdict,$@)
+
+# The check must refuse a recorded sum that is one digit off.
+check-release-defs-fault:
+	@mkdir -p $(BUILD)/fault
+	@awk '!/^#/ && !done { $$1 = substr($$1, 1, 63) (substr($$1, 64) == "0" ? "1" : "0"); done = 1 } { print }' \
+	  $(RELEASE_DEF_SUMS) > $(BUILD)/fault/release_defs.sha256
+	@$(call expect_refusal,$@,$(BUILD)/fault/release_defs.log,differs from the recorded layout,check-release-defs \
+	  RELEASE_DEF_SUMS=$(BUILD)/fault/release_defs.sha256)
+	@echo "$@ PASS: the check refused it"
 
 # ---------------------------------------------------------------------------
 # Timed gate-level simulation
@@ -1167,8 +1269,8 @@ GLS_NO_CHECKS := tests/gls/first_stages.txt
 GLS_CORNERS := SS FF
 
 # clock lead of the block's pins over the benches' edges, in ns
-GLS_LAG_SS := 0.7
-GLS_LAG_FF := 0.5
+GLS_LAG_SS ?= 0.7
+GLS_LAG_FF ?= 0.5
 
 # more sdf_edit.py options for one corner, for the fault runs
 GLS_EDIT_SS ?=
@@ -1185,7 +1287,8 @@ GLS_ENTRY_workload := workload
 GLS_ENTRY_reset := reset
 GLS_ENTRY_release := reset,release
 GLS_ENTRY_handshake := handshake
-GLS_ARGS_workload = $(if $(GLS_CORE_NS),+period_ns=$(GLS_CORE_NS))
+# every run takes the level's core period, or GLS_CORE_NS where given
+GLS_PERIOD = $(if $(GLS_CORE_NS),+period_ns=$(GLS_CORE_NS),$(LEVEL_PERIOD))
 GLS_ARGS_bist-stuck = +stuck=$(BIST_STUCK)
 GLS_TOP_bist := hpt_bist_tb
 GLS_TOP_bist-stuck := hpt_bist_tb
@@ -1198,10 +1301,10 @@ GLS_RUN_CORNERS = $(sort $(foreach run,$(GLS_RUNS),$(firstword $(subst ., ,$(run
 # One session a corner, since with both corners loaded the fast SDF would
 # take slow delays.
 $(GLS)/hpt_top.%.sdf: $(LEVEL_ODB) $(wildcard $(GLS_PARASITICS)/SS.spef $(GLS_PARASITICS)/FF.spef) \
-    constraints/hpt_top.func.sdc flow/gls_sdf.tcl
+    $(LEVEL_SDC).func.sdc flow/gls_sdf.tcl
 	@mkdir -p $(@D)
 	@$(call need_file,check-gls-timed,$(GLS_PARASITICS)/$*.spef)
-	GLS_CORNER=$* GLS_ODB=$< GLS_SPEF=$(GLS_PARASITICS)/$*.spef GLS_SDC=constraints/hpt_top.func.sdc GLS_SDF=$@ \
+	GLS_CORNER=$* GLS_ODB=$< GLS_SPEF=$(GLS_PARASITICS)/$*.spef GLS_SDC=$(LEVEL_SDC).func.sdc GLS_SDF=$@ \
 	  $(PLACE_ROUTE) -exit flow/gls_sdf.tcl > $(GLS)/sdf.$*.log 2>&1 || $(call view_log,$(GLS)/sdf.$*.log)
 
 # The shell in tests/gls takes the name hpt_top, so the netlist's top is renamed.
@@ -1239,7 +1342,7 @@ check-gls-timed: $(CHECKS)/cells/cells.f $(GLS_SDFS) $(GLS)/hpt_top_routed.v
 	@{ cat $<; printf '%s\n' $(MACRO_MODEL) $(GLS)/hpt_top_routed.v tests/gls/hpt_top_lagged.sv \
 	  tests/bist/hpt_bist_tb.sv; } > $(GLS_DIR)/hpt_bist_tb.f
 	@$(foreach test,$(GLS_TESTS),{ $(if $(GLS_ENTRY_$(test)),python3 tests/gls/plusargs.py $(SIGNOFF_CONFIG) $(GLS_ENTRY_$(test)) &&) \
-	  echo '$(GLS_ARGS_$(test))'; } > $(GLS_DIR)/$(test).args || { echo "$@ FAIL: no plusargs for $(test)"; exit 1; };)
+	  echo '$(GLS_ARGS_$(test)) $(GLS_PERIOD)'; } > $(GLS_DIR)/$(test).args || { echo "$@ FAIL: no plusargs for $(test)"; exit 1; };)
 	@$(MAKE) --no-print-directory -j $(GLS_JOBS) -f $(firstword $(MAKEFILE_LIST)) GLS_DIR=$(GLS_DIR) \
 	  $(addprefix $(GLS_DIR)/,$(addsuffix .verdict,$(GLS_RUNS)))
 	@failed=0; \

@@ -15,15 +15,19 @@ proc pass {text} {
 }
 
 # flow settings
-set config [file join [file dirname [info script]] config.mk]
+# FLOW_SETTINGS lists another level's files, each overriding the ones before.
+set root [file join [file dirname [info script]] ..]
+set configs [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/config.mk"}]
 set settings [dict create]
-set channel [open $config]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config $configs {
+  set channel [open [file join $root $config]]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $channel
 }
-close $channel
 foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
     fail "$name must be $wanted for signals"

@@ -606,7 +606,8 @@ foreach row [lrange [lsort -real -decreasing -index 0 $long] 0 4] {
 # timing at SS with the sign-off run's parasitics
 read_spef $::env(CROSSBAR_SPEF)
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints hpt_top.func.sdc]
+set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints/hpt_top"}]
+read_sdc [file join [file dirname [info script]] .. $level_sdc.func.sdc]
 set_propagated_clock [all_clocks]
 
 # Every crossbar net needs its extracted parasitics, or its delay is a

@@ -45,7 +45,8 @@ if {![info exists layout_only]} {
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if {![info exists layout_only]} {
-  read_sdc [file join [file dirname [info script]] .. constraints hpt_top.func.sdc]
+  set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints/hpt_top"}]
+  read_sdc [file join [file dirname [info script]] .. $level_sdc.func.sdc]
   if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
   } else {

@@ -8,7 +8,8 @@ from fractions import Fraction
 
 SLICES = ("slice0", "slice1", "slice2", "slice3")
 SCALED = SLICES + ("crossbar",)
-# The link feeds at most 8/9 of the slices' update rate.
+# The link feeds at most 8/9 of the slices' update rate at 900 MHz, and 8/10
+# at 1 GHz (--rate-scale 10/8).
 RATE_SCALE = Fraction(9, 8)
 IR_LIMIT_PCT = 2.4
 
@@ -68,6 +69,10 @@ def main():
     parser.add_argument("--report", required=True, help="per-instance power of a report window")
     parser.add_argument("--units", help="table whose unit column names each instance's unit")
     parser.add_argument("--macro-mw", type=float, default=2.0, help="power counted for each macro")
+    parser.add_argument("--rate-scale", type=Fraction, default=RATE_SCALE,
+                        help="factor on the slices' and crossbar's dynamic power, such as 10/8")
+    parser.add_argument("--also-scale", default="",
+                        help="more units whose dynamic power takes the factor, comma separated, such as ingress")
     parser.add_argument("--out", required=True, help="summary file")
     parser.add_argument("--instances", required=True, help="per-instance virus power, written")
     args = parser.parse_args()
@@ -90,6 +95,11 @@ def main():
         return 1
 
     macro_w = args.macro_mw * 1e-3
+    also = tuple(unit for unit in args.also_scale.split(",") if unit)
+    unknown = [unit for unit in also if not any(units[name]["unit"] == unit for name in update)]
+    if unknown:
+        print(f"power-virus FAIL: no instance of unit {', '.join(unknown)} to scale")
+        return 1
     groups = {}
     rows = []
     for name, power in update.items():
@@ -98,10 +108,10 @@ def main():
         if unit == "macro":
             window = virus = macro_w
             group = "macros"
-        elif unit in SCALED:
+        elif unit in SCALED or unit in also:
             dynamic = power["internal"] + power["switching"]
-            virus = float(RATE_SCALE) * dynamic + power["leakage"]
-            group = "slices" if unit in SLICES else "crossbar"
+            virus = float(args.rate_scale) * dynamic + power["leakage"]
+            group = "slices" if unit in SLICES else "crossbar" if unit == "crossbar" else unit
         elif unit == "merge":
             stream = report[name]
             virus = stream["internal"] + stream["switching"] + stream["leakage"]
@@ -131,11 +141,11 @@ def main():
     lines = [
         f"update window: {args.update} ({'; '.join(update_notes)})",
         f"report window: {args.report} ({'; '.join(report_notes)})",
-        f"each macro counts {args.macro_mw:g} mW; slices and crossbar dynamic power x {RATE_SCALE}",
+        f"each macro counts {args.macro_mw:g} mW; slices and crossbar{''.join(', ' + unit for unit in also)} dynamic power x {args.rate_scale}",
         "",
         f"{'group':18s} {'cells':>6s} {'window mW':>10s} {'virus mW':>10s}",
     ]
-    for group in ("slices", "crossbar", "merge and stream", "macros", "rest"):
+    for group in ("slices", "crossbar") + also + ("merge and stream", "macros", "rest"):
         count, window, virus = groups.get(group, (0, 0.0, 0.0))
         lines.append(f"{group:18s} {count:6d} {window * 1e3:10.3f} {virus * 1e3:10.3f}")
     lines += [

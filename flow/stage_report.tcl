@@ -26,7 +26,9 @@ set ::env(PLATFORM_DIR) $platform
 source $flow_dir/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/hpt_top.flow.sdc
+# LEVEL_SDC names another level's constraints, as constraints/NAME without the mode
+set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints/hpt_top"}]
+read_sdc $flow_dir/../$level_sdc.flow.sdc
 set_propagated_clock [all_clocks]
 switch $::env(STAGE_PARASITICS) {
   extracted {

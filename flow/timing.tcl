@@ -16,7 +16,9 @@ read_liberty -corner slow $lib_dir/fakeregfile_128x64.lib
 read_liberty -corner fast $lib_dir/fakeregfile_128x64.lib
 
 read_db $::env(PLACED_ODB)
-read_sdc [file join [file dirname [info script]] .. constraints hpt_top.func.sdc]
+# LEVEL_SDC names another level's constraints, as constraints/NAME without the mode
+set level_sdc [expr {[info exists ::env(LEVEL_SDC)] ? $::env(LEVEL_SDC) : "constraints/hpt_top"}]
+read_sdc [file join [file dirname [info script]] .. $level_sdc.func.sdc]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -2,7 +2,8 @@
 // Memory BIST of hpt_top run through the link, with an optional stuck-at bit
 module hpt_bist_tb;
 
-  localparam real CORE_NS = 1.111;
+  // +period_ns sets another core_clk period
+  real core_ns = 1.111;
   localparam real ING_NS = 1.25;
   localparam real RESET_NS = 20.0;
   localparam int POLL_GAP = 200;
@@ -44,9 +45,12 @@ module hpt_bist_tb;
     .scan_out(scan_out)
   );
 
-  initial forever begin
-    #(CORE_NS / 2) core_clk = 1'b1;
-    #(CORE_NS / 2) core_clk = 1'b0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_ns));
+    forever begin
+      #(core_ns / 2) core_clk = 1'b1;
+      #(core_ns / 2) core_clk = 1'b0;
+    end
   end
 
   initial begin

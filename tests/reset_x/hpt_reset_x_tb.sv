@@ -2,7 +2,8 @@
 // hpt_top from an all-X start through a minimum-length reset, idle and traffic
 module hpt_reset_x_tb;
 
-  localparam real CORE_NS = 1.111;
+  // +period_ns sets another core_clk period
+  real core_ns = 1.111;
   localparam real ING_NS = 1.25;
   localparam real RESET_NS = 20.0;
   localparam real ASSERT_NS = 0.2;
@@ -55,9 +56,12 @@ module hpt_reset_x_tb;
   );
 
   // clocks
-  initial forever begin
-    #(CORE_NS / 2) core_clk = 1'b1;
-    #(CORE_NS / 2) core_clk = 1'b0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_ns));
+    forever begin
+      #(core_ns / 2) core_clk = 1'b1;
+      #(core_ns / 2) core_clk = 1'b0;
+    end
   end
 
   initial begin

@@ -23,6 +23,7 @@ TB_DIR ?= tb
 # level that the flow builds. The 1 GHz grade passes its own (GRADE_LEVEL).
 FLOW_CONFIG ?= flow/config.mk
 FLOW_SETTINGS ?= flow/config.mk
+FLOW_HOOKS ?=
 FLOW_ARGS ?=
 LEVEL_SDC ?= constraints/hpt_top
 LEVEL_CORE_NS ?= 1.111
@@ -82,7 +83,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 
 # floorplan: outline, pins, macros, taps, grid and bumps, scan flops
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	$(call hash_inputs,$< $(FLOW_SETTINGS) flow/layer_rc.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl flow/hot_spots.tcl,$(NUM_CORES))
+	$(call hash_inputs,$< $(FLOW_SETTINGS) $(FLOW_HOOKS) flow/layer_rc.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl flow/hot_spots.tcl,$(NUM_CORES))
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	$(FLOW) do-floorplan
@@ -171,9 +172,11 @@ $(BUILD)/routed.png: $(FINAL_DIR)/hpt_top.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > $@.log 2>&1
 
 # The README's picture is generated from the final layout and committed.
+DOC_PICTURE ?= doc/pictures/hpt_top.png
+
 doc-picture: $(FINAL_DIR)/hpt_top.def flow/picture.tcl
 	@mkdir -p doc/pictures
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/pictures/hpt_top.png) PICTURE_WIDTH=640 \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(DOC_PICTURE)) PICTURE_WIDTH=640 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/doc-picture.log 2>&1
 
 # The pin table of the integration notes is generated from the final layout
@@ -1118,14 +1121,14 @@ views-1.0: views-level
 # are release 1.0's targets, run in a make of their own with the grade's
 # settings, constraints and period.
 
-.PHONY: grade signoff-1g ci-1g ci-1g-signoff
+.PHONY: grade grade-pins signoff-1g ci-1g ci-1g-signoff
 
 GRADE := $(BUILD)/1g
 GRADE_LEVEL = BUILD=$(GRADE) NUM_CORES=$(GRADE_CORES) RTL_DIR=$(ECO1_SRC)/rtl TB_DIR=$(ECO1_SRC)/tb \
-  FLOW_CONFIG=grade/config.mk FLOW_SETTINGS="flow/config.mk grade/config.mk" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
+  FLOW_CONFIG=grade/config.mk FLOW_SETTINGS="flow/config.mk grade/config.mk" FLOW_HOOKS="grade/footprint.tcl grade/pins.tcl" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_1g LEVEL_CORE_NS=1.0 VIEW_TOP_SDC=tests/cases/abstract_top_1g \
   SIGNOFF_CONFIG=signoff/hpt_top_1g.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_1g SIGNOFF_LOG=$(BUILD)/signoff-1g \
-  POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF)
+  POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress DOC_PICTURE=doc/pictures/hpt_top_1g.png GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF)
 
 # The grade's flow runs on 8 threads, which its results depend on.
 GRADE_CORES := 8
@@ -1140,6 +1143,11 @@ grade-%: $(ECO1_SRC)/patched
 	@$(MAKE) --no-print-directory $(GRADE_LEVEL) $*
 
 grade: grade-final
+
+# The grade's pins are release 1.1's. grade/pins.tcl is generated from its
+# final DEF and committed, so the grade builds without release 1.1.
+grade-pins: $(ECO1)/final/hpt_top.def grade/pin_places.py
+	python3 grade/pin_places.py $< grade/pins.tcl
 
 signoff-1g: $(ECO1_SRC)/patched
 	@$(MAKE) --no-print-directory $(GRADE_LEVEL) final $(GRADE)/checks/final.v views-level
@@ -1166,6 +1174,8 @@ ci-1g: ci-1g-signoff
 .PHONY: signoff signoff-1.0 signoff-eco1 signoff-level
 
 SIGNOFF_CORES ?= 6
+# more options of the sign-off command, such as --record
+SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/hpt_top.toml
 SIGNOFF_OUT := $(BUILD)/signoff/hpt_top
 SIGNOFF_LOG := $(BUILD)/signoff
@@ -1193,7 +1203,7 @@ $(FINAL_NETLIST): $(LEVEL_ODB)
 # one level: its layout, netlist and views must be built
 signoff-level:
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG).txt 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG).txt 2>&1; \
 	status=$$?; tail -3 $(SIGNOFF_LOG).txt; \
 	verdict=$$(tail -1 $(SIGNOFF_LOG).txt | grep -oE '^SIGNOFF [A-Z]+'); \
 	case "$$status $$verdict" in "0 SIGNOFF PASS"|"0 SIGNOFF OPEN") ;; *) failed=1 ;; esac; \

@@ -63,10 +63,12 @@ timing: $(BUILD)/placed.timing.txt
 # content hashes
 # A stage's stamp is rewritten only when the content of what it reads
 # changes, so a new date, folder or checkout alone never redoes a stage.
+# Each make writes its own temporary copy, since CI runs levels side by side.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(subst $(CURDIR)/,,$(2))'; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; \
+	  { echo '$(subst $(CURDIR)/,,$(2))'; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -285,9 +287,13 @@ $(VIEWS)/hpt_top.gds $(VIEWS)/hpt_top.def: $(VIEWS)/hpt_top.%: $(LEVEL_DIR)/hpt_
 	@mkdir -p $(@D)
 	cp $< $@
 
+# VIEW_BLOAT sets how far the abstract's shapes grow before they merge, in
+# spacings: 1 unless a level passes another.
+VIEW_BLOAT ?=
+
 $(VIEWS)/hpt_top.lef $(VIEWS)/hpt_top.v &: $(LEVEL_ODB) flow/views_layout.tcl
 	@mkdir -p $(VIEW_WORK)
-	VIEW_ODB=$< VIEW_LEF=$(VIEWS)/hpt_top.lef VIEW_NETLIST=$(VIEWS)/hpt_top.v \
+	$(if $(VIEW_BLOAT),VIEW_BLOAT=$(VIEW_BLOAT)) VIEW_ODB=$< VIEW_LEF=$(VIEWS)/hpt_top.lef VIEW_NETLIST=$(VIEWS)/hpt_top.v \
 	  $(PLACE_ROUTE) -exit flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1 || $(call view_log,$(VIEW_WORK)/layout.log)
 
 # a test top routed to every pin of the abstract
@@ -984,6 +990,24 @@ oldgrid-fault: $(IR_DEF)
 	  { tail -3 $(POWER)/old_fault/log; echo "$@ FAIL: the script failed for another reason"; exit 1; }
 	@echo "$@ PASS: the old grid refused a final layout without one of its straps"
 
+# The sign-off command takes no tighter ir_drop_pct from a level's own
+# configuration than its locked limits give, so this check holds the sign-off
+# run's drop at the window's power to 2.4 r with the level's measured r.
+.PHONY: check-ir-window check-ir-window-fault
+
+check-ir-window: $(POWER)/virus.txt flow/ir_window_limit.py
+	@$(call need_file,$@,$(SIGNOFF_OUT)/report.json)
+	python3 flow/ir_window_limit.py --report $(SIGNOFF_OUT)/report.json --virus $(POWER)/virus.txt
+
+# The check must refuse the same drops with r taken as 0.5.
+check-ir-window-fault: $(POWER)/virus.txt flow/ir_window_limit.py
+	@mkdir -p $(BUILD)/fault
+	@sed 's/^ratio .*/ratio 0.5000/' $(POWER)/virus.txt > $(BUILD)/fault/virus.txt
+	@if python3 flow/ir_window_limit.py --report $(SIGNOFF_OUT)/report.json --virus $(BUILD)/fault/virus.txt \
+	    > $(BUILD)/fault/ir_window.log; then echo "$@ FAIL: the check passed"; exit 1; fi
+	@grep -q "over 2.4 r" $(BUILD)/fault/ir_window.log || { cat $(BUILD)/fault/ir_window.log; echo "$@ FAIL: no rail over the limit"; exit 1; }
+	@echo "$@ PASS: the check refused it"
+
 # SLVT share of the standard cells
 check-vt: $(VT_DESIGN)
 	python3 flow/vt_share.py --limit $(VT_LIMIT_PCT) $(VT_DESIGN)
@@ -1125,10 +1149,14 @@ views-1.0: views-level
 
 GRADE := $(BUILD)/1g
 GRADE_LEVEL = BUILD=$(GRADE) NUM_CORES=$(GRADE_CORES) RTL_DIR=$(ECO1_SRC)/rtl TB_DIR=$(ECO1_SRC)/tb \
-  FLOW_CONFIG=grade/config.mk FLOW_SETTINGS="flow/config.mk grade/config.mk" FLOW_HOOKS="grade/footprint.tcl grade/pins.tcl" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
-  LEVEL_SDC=constraints/hpt_top_1g LEVEL_CORE_NS=1.0 VIEW_TOP_SDC=tests/cases/abstract_top_1g \
+  FLOW_CONFIG=grade/config.mk FLOW_SETTINGS="flow/config.mk grade/config.mk" \
+  FLOW_HOOKS="grade/footprint.tcl grade/pins.tcl" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
+  LEVEL_SDC=constraints/hpt_top_1g LEVEL_CORE_NS=1.0 \
   SIGNOFF_CONFIG=signoff/hpt_top_1g.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_1g SIGNOFF_LOG=$(BUILD)/signoff-1g \
-  POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress DOC_PICTURE=doc/pictures/hpt_top_1g.png GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF)
+  OWN_CHECKS_MORE=check-ir-window DOC_PICTURE=doc/pictures/hpt_top_1g.png \
+  POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress \
+  VIEW_BLOAT=0 VIEW_TOP_SDC=tests/cases/abstract_top_1g \
+  GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF) GLS_HOLD_FAULT=tests/gls/hold_fault_1g.txt
 
 # The grade's flow runs on 8 threads, which its results depend on.
 GRADE_CORES := 8
@@ -1194,7 +1222,8 @@ OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_ODB=$(LEVEL_ODB)" \
   crossbar-report \
   views-check \
   views-timing-check \
-  check-gls-timed
+  check-gls-timed $(OWN_CHECKS_MORE)
+OWN_CHECKS_MORE ?=
 
 $(FINAL_NETLIST): $(LEVEL_ODB)
 	@mkdir -p $(@D)
@@ -1374,8 +1403,11 @@ check-gls-timed-fault: $(CHECKS)/cells/cells.f $(GLS_SDFS) $(GLS)/hpt_top_routed
 	@echo "$@ PASS: the check refused it"
 
 # At the fast corner the check must refuse a hold miss: bit 0 of the epoch
-# timer and its feedback gate lose their delays (tests/gls/hold_fault.txt).
+# timer and its feedback gates lose their delays (GLS_HOLD_FAULT names the
+# cells of the level's netlist).
+GLS_HOLD_FAULT ?= tests/gls/hold_fault.txt
+
 check-gls-timed-hold-fault: $(CHECKS)/cells/cells.f $(GLS_SDFS) $(GLS)/hpt_top_routed.v
 	@$(call expect_refusal,$@,$(GLS)/hold_fault.log,FF workload: FAIL.*hold [0-9],check-gls-timed \
-	  $(GLS_KEEP) GLS_DIR=$(GLS)/hold_fault GLS_RUNS=FF.workload 'GLS_EDIT_FF=--shorten tests/gls/hold_fault.txt')
+	  $(GLS_KEEP) GLS_DIR=$(GLS)/hold_fault GLS_RUNS=FF.workload 'GLS_EDIT_FF=--shorten $(GLS_HOLD_FAULT)')
 	@echo "$@ PASS: the check refused it"

@@ -17,6 +17,30 @@ hpt_top,setup_slack_ns,0.097295
 hpt_top,synth_cells,43757
 hpt_top,timed_endpoints,43570
 hpt_top,wire_length_um,328178
+hpt_top_1g,bench_capacity_per_kcycle,1000
+hpt_top_1g,bench_cycles,10990
+hpt_top_1g,bench_freeze_cycles_16,54
+hpt_top_1g,bench_freeze_cycles_64,149
+hpt_top_1g,bench_freeze_drops_16,41
+hpt_top_1g,bench_freeze_drops_64,117
+hpt_top_1g,bench_records_per_kcycle,800
+hpt_top_1g,bench_records_per_kcycle_16,800
+hpt_top_1g,bench_records_per_kcycle_64,800
+hpt_top_1g,bench_update_end_ns,4209
+hpt_top_1g,bench_update_start_ns,2188
+hpt_top_1g,cell_area_um2,7563.19
+hpt_top_1g,core_area_um2,26335
+hpt_top_1g,die_area_um2,26708.2
+hpt_top_1g,excepted_endpoints,423
+hpt_top_1g,exceptions,14
+hpt_top_1g,hold_slack_ns,0.010589
+hpt_top_1g,max_delays_ns,1
+hpt_top_1g,period_ns,1
+hpt_top_1g,power_mw,108.545
+hpt_top_1g,setup_slack_ns,0.051396
+hpt_top_1g,synth_cells,43779
+hpt_top_1g,timed_endpoints,43598
+hpt_top_1g,wire_length_um,330124
 hpt_top_eco1,bench_capacity_per_kcycle,1000
 hpt_top_eco1,bench_cycles,10987
 hpt_top_eco1,bench_freeze_cycles_16,53

@@ -322,3 +322,75 @@ What was not checked
   the BIST.
 * The GDS has no layout inside the register files, so DRC and LVS inside
   them were not run.
+
+The 1 GHz grade
+---------------
+
+Release 1.2 is the grade ``hpt_top_1g``: release 1.1's function with
+``core_clk`` at 1.0 ns, built again from synthesis. It has release 1.1's
+outline, pins, pin order and bump pads, so the pin table, the keep-out,
+the supply pads, the resets and the register interface above hold for it
+unchanged. The cells, clock tree and routing are its own. Its figures come
+from the grade's build in run 15 (*Run 15: the 1 GHz grade*), and the run
+16 rebuild from a clean checkout gave the same layout.
+
+============== ========== ================ ======= ===============================
+Clock          Pin        Period           Mode    Source
+============== ========== ================ ======= ===============================
+``core_clk``   core_clk   1.000 ns         func    controller core clock
+``ing_clk``    ing_clk    1.250 ns         func    link layer clock
+``scan_clk``   both pins  10 ns            shift   tester, one clock into both pins
+============== ========== ================ ======= ===============================
+
+The port budgets are release 1.1's (560 ps on ``link_*``, 445 ps on
+``rpt_*`` and 5 ns on the scan ports in shift), counted from the mean clock
+arrival at the port registers, with setup uncertainty 30 ps on
+``core_clk``. The controller's ready into ``rpt_tready`` must still meet
+445 ps, now of a 1.0 ns cycle. At 1 GHz the link brings 0.8 records per
+core cycle, so the block counts up to 800 records a kilocycle at the
+link's full rate.
+
+Differences from release 1.1 that the top level sees:
+
+* The clock tree is new. With an ideal clock edge at the pin, the latest
+  clock tree path in the models is 338 ps for ``core_clk`` and 327 ps for
+  ``ing_clk`` at SS, and 183 ps and 173 ps at FF, so the top level's tree
+  must be balanced to these and not to release 1.1's.
+* The scan chains hold other flops: chain 0 the 775 ``ing_clk`` flops and
+  chains 1 to 7 hold 1,317 ``core_clk`` flops each, 9,994 in
+  all. ``make grade-check-scan`` lists them.
+* The abstract LEF keeps the block's metal as drawn, without growing the
+  shapes before they merge. Grown shapes left one spacing fault at
+  ``scan_out[5]`` in the test top (*Run 15*), and drawn shapes none. The
+  file is larger (72 MB).
+* The power is higher, and the top level's share of the IR budget is
+  smaller, as below.
+
+The grade's views are built by ``make grade-views-level`` into
+``build/1g/views``, with the same files and names as release 1.1's. The
+timing models agree with flat timing within 1.8 ps at every pin in both
+modes and corners (``make grade-views-timing-check``), and ``make
+grade-views-check`` routes a test top to every pin of the abstract with no
+router marker.
+
+Power and IR drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================= ========== =================================
+Figure                                            Power      Source
+================================================= ========== =================================
+workload window, register files at 2.22 mW each   42.0 mW    ``make grade-power-virus``
+composed power virus at 1 GHz                     46.1 mW    same, r = 0.912
+1.25 times the virus, the IR analysis's load      57.6 mW    same
+sign-off command, register files at Liberty       108.5 mW   sign-off power check, typical
+plus 2.22 mW
+================================================= ========== =================================
+
+Each rail carries about 82 mA at 1.25 times the virus. With ideal sources
+at the pads, the block's own drop at that load is 1.19% on VDD and 1.21%
+on VSS (``make grade-ir-map-final``), so at 1 GHz the bumps, package and
+the top level's grid must stay within the remaining 1.81% on VDD and
+1.79% on VSS, that is 12.7 mV and 12.5 mV. Release 1.1's allowance of
+1.96% and 1.87% does not apply to the grade. The sign-off command's own
+check reads 1.93% on VDD and 1.52% on VSS at the workload's power, against
+2.4 r = 2.19%.

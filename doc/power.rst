@@ -345,6 +345,57 @@ sign-off command's timing with extracted parasitics. The local straps took
 no track from the crossbar under the inside corner (*Run 10: closing run
 and Release 1.0*).
 
+The 1 GHz grade
+---------------
+
+The grade ``hpt_top_1g`` has release 1.1's outline, bumps and grid
+scripts, so its base grid and local fixes are drawn as release 1.0's. Its
+power is composed at 1 GHz: each register file counts 2.22 mW, and the
+slices', crossbar's and ingress's dynamic power from the workload window
+at 1.0 ns is scaled by 10/8, since the 800 MHz link feeds 0.8 of the
+slices' rate. The ingress is scaled as well because its core side must
+keep pace with the slices in the virus. That also scales the FIFO's write
+side, about 0.15 mW, which errs toward a tighter limit. From run 15's
+``make grade-power-virus``:
+
+=================== ======= ========== =========
+Group               Cells   Window mW  Virus mW
+=================== ======= ========== =========
+slices              34,918  12.137     15.169
+crossbar            106     0.073      0.091
+ingress             9,295   1.605      2.006
+merge and stream    1,518   0.011      0.630
+register files      12      26.640     26.640
+rest                65,895  1.567      1.567
+total                       42.032     46.102
+=================== ======= ========== =========
+
+The ratio r is 0.9117 (0.9197 with the ingress left unscaled), so the
+limit at the window's power is 2.4 r = 2.188%, below the specification's
+2.2% for the grade, which assumed r of at least 0.9167. The sign-off
+command does not take a tighter ``ir_drop_pct`` from the grade's own
+configuration than its locked limits give, so ``make grade-check-ir-window``
+holds the sign-off run's figures to 2.4 r. They are 1.928% on VDD, at a
+flop of slice 0 at (99.5, 101.8) um, and 1.520% on VSS, at the clock tap
+of slice 3's bucket table.
+
+The project's map at 1.25 times the composed virus (run 15):
+
+=========================== ============== ============== ======================
+Map                         VDD            VSS            Tiles over 2.7%
+=========================== ============== ============== ======================
+base grid alone             2.357%         1.814%         none
+final grid                  1.186%         1.209%         none
+=========================== ============== ============== ======================
+
+No tile of the grade is a hot spot on either grid, so no fix was made for
+the grade beyond the local straps that release 1.0's scripts draw. The
+three worst tiles of each rail on the base grid, and their drop on the
+final grid, are listed by ``make grade-ir-hot-spots``. The worst is slice
+0's entry table clock tap, 2.361% on VDD before the local VDD mesh and
+0.906% after it. The top level's share of the 3% at 1 GHz is given in the
+integration notes (*The 1 GHz grade*).
+
 Commands
 --------
 

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1 GHz grade of release 1.1, the level ``hpt_top_1g``.
+It has release 1.1's function, registers and ports, with ``core_clk`` at
+1.0 ns, ``ing_clk`` still at 800 MHz and scan shift at 100 MHz. It was
+built again from synthesis to GDS at the new period, on release 1.1's
+outline, pins, pin order and bump pads, so it drops into the same place
+in the controller. Releases 1.0 and 1.1 are unchanged: their RTL, bench,
+constraints and layout scripts are as they were, and ``make signoff``
+checks that their rebuilt final DEFs are byte for byte those recorded.
+
+At 1 GHz the 800 MHz link brings 0.8 records per core cycle, so the block
+counts 800 records a kilocycle at the link's full rate (release 1.1: 889),
+with the same capacity of one record a cycle. A report at 64 pages
+freezes the slices for 149 cycles, now 149 ns.
+
+What differs for the controller is in the integration notes (*The 1 GHz
+grade*): the clock tree latency that the top level balances to, the scan
+chains, the abstract, which keeps the block's metal as drawn, and the IR
+budget. The block's own drop at 1.25 times the virus is 1.19% on VDD and
+1.21% on VSS, so the top level has 1.81% and 1.79% left, less than for
+release 1.1. The grade's views are built by ``make grade-views-level``.
+
+Main figures, from run 15 in the grade's build and run 16 on a clean
+checkout: setup +51.4 ps at SS and hold +10.6 ps at FF in ``func`` (+11.0 ps
+in ``shift``); 49,050 placed cells, 1.20% SLVT; no router or DRC violation;
+IR drop 1.19% and 1.21% at 1.25 times the virus (project map) and 1.93% and
+1.52% in the sign-off command's check, against 2.4 r = 2.19% with the
+measured r of 0.912; 26 of 30 mutants and 17 of 20 in control logic;
+coverage 99.4% of lines and 98.7% of branches; the timing models within
+1.8 ps of flat timing.
+
 Release 1.1
 -----------
 

@@ -400,10 +400,10 @@ FIFO pops faster than before against the same fill rate, so its depth and
 cycles and 16 link cycles. The slowest reset order of the reset sequence
 above takes 5.0 + 4.0 + 5.0 = 14.0 ns at the new ratio, and the read side
 leaves its reset at least 2.0 ns after ``core_rst_n`` rises, so 20 ns keeps
-its margin. The synchronizers stay two flops. A flop now has 970 ps to
-resolve instead of 1,078 ps, about 6.5 of the kit's SS flop time constants
-(15 to 20 ps) fewer than before, which still leaves an MTBF far above the
-part's life at these toggle rates.
+its margin. The synchronizers stay two flops. A first stage in the core
+domain now has 970 ps, less its own delay, to resolve instead of
+1,078 ps. The kit gives no metastability data, so no MTBF was computed for
+either period.
 
 Budgets at 1.0 ns
 ~~~~~~~~~~~~~~~~~
@@ -475,9 +475,11 @@ Floorplan, grid and clock
 
 The outline, core area, pins, pin order and bump pattern are release
 1.1's, and the grade's sign-off configuration checks them against release
-1.1's final DEF. The floorplan scripts are shared, so the macros, base
-grid and local straps come out as in release 1.1 unless a report gives a
-reason to move them. The grade's synthesized netlist is expected to be
+1.1's final DEF. The release's pin placer picks each pin's slot from the
+netlist, so the grade's footprint then moves every signal pin to its
+release 1.1 shape, from a table generated from that DEF. The floorplan
+scripts are shared, so the macros, base grid and local straps come out as
+in release 1.1 unless a report gives a reason to move them. The grade's synthesized netlist is expected to be
 somewhat larger, which the 60% placement density and the 52% starting
 utilization absorb. The clock tree is built by the same scripts: the
 register files still take an earlier tap than the engine flops (about

@@ -6,8 +6,9 @@ command's where it ran (SS setup in ``func``, hold at FF), and the flow's own
 report otherwise. Cell area leaves out taps, fill and macros. Figures that
 touch the register files rest on their typical-only Liberty and are
 estimates. ``runs/signoff.csv`` holds the figures of run 08, which the
-sign-off ``record`` check compares later runs against, and those of run 11
-for the ECO level ``hpt_top_eco1``.
+sign-off ``record`` check compares later runs against, those of run 11
+for the ECO level ``hpt_top_eco1``, and those of run 15 for the grade
+``hpt_top_1g``.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC   Cell area  Record
@@ -26,6 +27,8 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 12   ``71aa1a7``  release 1.1        +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run11_eco1.rst``
 13   ``95a644a``  bench, timed runs  +97.2 ps ³ 0     +9.7 ps    n/a         0     7,479 um2  ``run13_clock_ratio.rst``
 14   ``95a644a``  release 1.1        +97.2 ps   0     +9.7 ps    n/a ²       0     7,479 um2  ``run13_clock_ratio.rst``
+15   ``87b193e``  1 GHz grade        +51.4 ps   0     +10.6 ps   13 edges ¹  0     7,563 um2  ``run15_grade_1g.rst``
+16   ``87b193e``  all three levels   +51.4 ps ⁴ 0     +10.6 ps   13 edges ¹  0     7,563 um2  ``run15_grade_1g.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -52,6 +55,15 @@ the last section of ``run11_eco1.rst``.
 Run 14 is the clean-checkout run of both levels with the bench of run 13,
 and the release run of release 1.1 on its build. Its release 1.0 layout is
 byte for byte that of the earlier builds.
+⁴ The grade's figures. Run 16 rebuilt release 1.0 and 1.1 with run 14's
+figures as well.
+
+Run 15 is the first build and sign-off run of the 1 GHz grade
+``hpt_top_1g`` (release 1.2), in the working copy of commits ``751b342`` to
+``87b193e``. Its figures are the grade's, at a 1.0 ns core period.
+Run 16 is ``make signoff`` of all three levels on a clean checkout of
+``87b193e`` and the grade's release run on its build. Its record is the
+last section of ``run15_grade_1g.rst``.
 Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.

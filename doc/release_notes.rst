@@ -34,6 +34,13 @@ measured r of 0.912; 26 of 30 mutants and 17 of 20 in control logic;
 coverage 99.4% of lines and 98.7% of branches; the timing models within
 1.8 ps of flat timing.
 
+Release 1.2 is commit ``87b193e``. Run 16 (*Run 15: the 1 GHz grade*, last
+section) rebuilt all three levels from an empty build folder with ``make
+signoff``, which gave ``SIGNOFF PASS`` at ``hpt_top`` (29 passed),
+``hpt_top_eco1`` (30) and ``hpt_top_1g`` (30) with every own check passing,
+and ``signoff run signoff/hpt_top_1g.toml --release`` on the same build gave
+``SIGNOFF PASS hpt_top_1g: 30 passed``, the lock check included.
+
 Release 1.1
 -----------
 

@@ -194,3 +194,8 @@ of run 15, so every figure above holds for run 16. The grade's ``record``
 check compared its 26 figures with run 15's and passed. Release 1.0 and
 1.1 gave run 14's figures: setup +97.3 ps and +97.2 ps at SS, hold +9.7 ps
 at FF, 889 records a kilocycle.
+
+``signoff run signoff/hpt_top_1g.toml --release -j 12`` on run 16's build,
+in the same checkout, took about 52 minutes::
+
+  SIGNOFF PASS hpt_top_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -29,19 +29,21 @@ The hand-off abstract is new. It covers M1 to M7 with a few obstructions
 over the L, cut back beside each pin, and is 396 kB instead of 72 MB. The
 views are built by ``make eco2-views-level``.
 
-Main figures, from run 17 in a working build: setup +51.4 ps at SS and hold
+Main figures, from run 18 (``make signoff`` on a clean checkout of
+commit ``f31b410``), the same as run 17's in a working build: setup +51.4 ps at SS and hold
 +10.6 ps at FF in ``func`` (+11.0 ps in ``shift``); 49,050 placed cells,
 1.20% SLVT; no router or DRC violation; IR drop 1.19% and 1.21% at 1.25
 times the virus (project map) and 1.93% and 1.52% in the sign-off command's
 check, against 2.18%; 26 of 30 mutants and 18 of 20 in control logic;
 coverage 99.2% of lines and 98.4% of branches; the timing models within
-1.3 ps of flat timing; the reset sweep passing at 50 phases at SS and FF,
+1.8 ps of flat timing; the reset sweep passing at 50 phases at SS and FF,
 and refusing release 1.2 at both.
 
-Release 1.3 is not yet signed off: ``make signoff`` on a clean checkout
-with all four levels, and the ``--release`` run of ``hpt_top_1g_eco2``,
-have not run. The sign-off command gave ``SIGNOFF PASS hpt_top_1g_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` at ``hpt_top_1g_eco2``
-in run 17 (*Run 17: ECO 2, the link reset through its synchronizer*).
+Run 18, ``make signoff`` of all four levels on a clean checkout, gave
+``SIGNOFF PASS hpt_top_1g_eco2: 30 passed`` with every own check passing
+(*Run 18: all four levels from a clean checkout*). ``signoff run
+signoff/hpt_top_1g_eco2.toml --release`` on its build had not ended at
+this commit, so release 1.3 is not yet signed off at the release bars.
 
 Release 1.2
 -----------

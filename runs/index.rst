@@ -30,6 +30,7 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 15   ``87b193e``  1 GHz grade        +51.4 ps   0     +10.6 ps   13 edges ¹  0     7,563 um2  ``run15_grade_1g.rst``
 16   ``87b193e``  all three levels   +51.4 ps ⁴ 0     +10.6 ps   13 edges ¹  0     7,563 um2  ``run15_grade_1g.rst``
 17   ``a938ec9``  ECO 2, sign-off    +51.4 ps   0     +10.6 ps   n/a ²       0     7,563 um2  ``run17_eco2.rst``
+18   ``f31b410``  all four levels    +51.4 ps ⁵ 0     +10.6 ps   n/a ²       0     7,563 um2  ``run17_eco2.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -61,8 +62,12 @@ figures as well.
 Run 17 built ECO 2 on run 16's release 1.2 layout in a working build, with
 ``make eco2`` and ``make signoff-eco2`` at commit ``326e0f8`` and a second
 sign-off run and the own checks at ``a938ec9``. Its release 1.0 to 1.2
-layouts are those of run 16. No clean-checkout run of all four levels has
-been made yet.
+layouts are those of run 16.
+⁵ ECO 2's figures. Run 18 is ``make signoff`` of all four levels on a clean
+checkout of ``f31b410`` and the release run of ``hpt_top_1g_eco2`` on its
+build. Its ECO 2 layout is byte for byte that of run 17, and it rebuilt
+releases 1.0 to 1.2 with run 16's figures. Its record is the last section
+of ``run17_eco2.rst``.
 
 Run 15 is the first build and sign-off run of the 1 GHz grade
 ``hpt_top_1g`` (release 1.2), in the working copy of commits ``751b342`` to

@@ -42,8 +42,9 @@ and refusing release 1.2 at both.
 Run 18, ``make signoff`` of all four levels on a clean checkout, gave
 ``SIGNOFF PASS hpt_top_1g_eco2: 30 passed`` with every own check passing
 (*Run 18: all four levels from a clean checkout*). ``signoff run
-signoff/hpt_top_1g_eco2.toml --release`` on its build had not ended at
-this commit, so release 1.3 is not yet signed off at the release bars.
+signoff/hpt_top_1g_eco2.toml --release`` on its build gave ``SIGNOFF PASS
+hpt_top_1g_eco2: 30 passed`` with the lock compared. Release 1.3 is signed
+off.
 
 Release 1.2
 -----------

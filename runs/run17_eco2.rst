@@ -329,4 +329,18 @@ abstract                     396,363 bytes (release 1.2: 72 MB)
 ============================ =====================================================================
 
 ``signoff run signoff/hpt_top_1g_eco2.toml --release -j 12`` on run 18's
-build, in the same checkout, had not ended when this record was written.
+build, in the same checkout, took 50 minutes, with a CI run on the same
+machine for its first half hour. Every check passed, ``record`` compared
+its 26 figures with run 17's, and the lock was compared::
+
+  PASS  lock         3 of 3 items passed
+  PASS  frozen       10 of 10 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        8 of 8 items passed
+  PASS  record       26 of 26 items passed
+  SIGNOFF PASS hpt_top_1g_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is signed off. ``.ci/run`` on a clean clone of ``d76f42e``,
+with an empty HOME and the release run beside it, passed in 1,412 s.

@@ -1297,6 +1297,50 @@ ci-eco2-steps:
 	@echo "ci: ECO 2 steps passed"
 
 # ---------------------------------------------------------------------------
+# The two-slice derivative, hpt_top_2s
+# Release 1.3's function at two slices on an L outline of its own, built from
+# synthesis in build/2s. two_slice/rtl.patch and two_slice/bench.patch
+# follow eco/eco1.patch and eco/eco2.patch on a copy of rtl/ and tb/. The
+# flow, checks and views are release 1.0's targets, run in a make of their
+# own with the derivative's settings, hooks and constraints.
+
+.PHONY: two-slice two-slice-src signoff-2s ci-2s ci-2s-signoff
+
+TWO := $(BUILD)/2s
+TWO_SRC := $(TWO)/src
+TWO_PATCHES := eco/eco1.patch eco/eco2.patch two_slice/rtl.patch two_slice/bench.patch
+
+two-slice-src: $(TWO_SRC)/patched
+
+$(TWO)/stamps/src: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(TWO_PATCHES),)
+
+$(TWO_SRC)/patched: $(TWO)/stamps/src
+	rm -rf $(TWO_SRC) && mkdir -p $(TWO_SRC)
+	cp -r rtl tb $(TWO_SRC)/
+	for patch in $(TWO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(TWO_SRC) < $$patch || exit 1; \
+	done > $(TWO)/patch.log 2>&1 || { cat $(TWO)/patch.log; false; }
+	@touch $@
+
+TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(TWO_SRC)/tb \
+  FLOW_CONFIG=two_slice/config.mk FLOW_SETTINGS="flow/config.mk two_slice/config.mk" \
+  FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
+  LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
+  SIGNOFF_CONFIG=signoff/hpt_top_2s.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_2s SIGNOFF_LOG=$(BUILD)/signoff-2s \
+  DOC_PICTURE=doc/pictures/hpt_top_2s.png
+
+# The derivative's flow runs on 8 threads, which its results depend on.
+TWO_CORES := 8
+
+# make two-slice-TARGET runs any target of release 1.0 on the derivative,
+# such as make two-slice-place or make two-slice-check-vt.
+two-slice-%: $(TWO_SRC)/patched
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) $*
+
+two-slice: two-slice-final
+
+# ---------------------------------------------------------------------------
 # Whole sign-off
 # make signoff builds releases 1.0 to 1.3 from whatever build/ holds
 # (everything, in a clean checkout), and runs the sign-off command on each

@@ -182,11 +182,17 @@ foreach inst [$block getInsts] {
   }
   lappend macros $box
 }
-if {[llength $macros] != 12} {
-  fail "[llength $macros] macros, not 12"
+# three register files a slice, the slices counted by their engine clock gates
+set slices 0
+while {[$block findInst "g_slice\\\[$slices\\\].u_slice.u_engine_gate.u_icg"] ne "NULL"} {
+  incr slices
+}
+set expected [expr {3 * $slices}]
+if {$slices < 2 || [llength $macros] != $expected} {
+  fail "[llength $macros] macros, not $expected for $slices slices"
 }
 if {$failures == $before} {
-  pass "12 macros in R0 or MY, fixed, apart, inside the L and clear of the band and pins"
+  pass "$expected macros in R0 or MY, fixed, apart, inside the L and clear of the band and pins"
 }
 if {[catch {check_placement} message]} {
   fail "check_placement: $message"

@@ -60,8 +60,7 @@ proc clock_report {} {
 
   puts "\n== register files against the engine flops of their slice, mean rising arrival"
   foreach scene {slow fast} {
-    for {set slice 0} {$slice < 4} {incr slice} {
-      set gate [$block findInst "g_slice\\\[$slice\\\].u_slice.u_engine_gate.u_icg"]
+    for {set slice 0} {[set gate [$block findInst "g_slice\\\[$slice\\\].u_slice.u_engine_gate.u_icg"]] ne "NULL"} {incr slice} {
       set engine [mean_arrival [register_pins [[$gate findITerm GCLK] getNet]] core_clk $scene]
       set macros {}
       foreach table {tag_store entry_table bucket_table} {

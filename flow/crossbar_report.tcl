@@ -663,7 +663,14 @@ proc print_path {label side path} {
 puts "crossbar timing, SS func, sign-off parasitics: paths, side, slack ps, start, end"
 set worst_setup {}
 set worst_hold {}
-foreach slice {0 1 2 3} {
+set slices {}
+for {set slice 0} {[$block findInst "g_slice\\\[$slice\\\].u_slice.u_engine_gate.u_icg"] ne "NULL"} {incr slice} {
+  lappend slices $slice
+}
+if {[llength $slices] < 2} {
+  fail "[llength $slices] slices found by their engine clock gates"
+}
+foreach slice $slices {
   set ends [get_cells "g_slice\\\[$slice\\\]*"]
   if {[llength $ends] == 0} {
     fail "no cells of slice $slice in the timing graph"

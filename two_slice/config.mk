@@ -1,0 +1,23 @@
+# hpt_top_2s: release 1.3's function at two slices, on its own L outline
+# Release 1.0's settings and hooks are shared, and the derivative's own
+# replace those that follow the outline. make passes DESIGN_DIR as flow/,
+# where the shared hooks are found.
+
+export TWO_SLICE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(DESIGN_DIR)/config.mk
+
+# constraints
+export SDC_FILE = $(abspath $(DESIGN_DIR)/../constraints/hpt_top_2s.flow.sdc)
+
+# floorplan: the outline follows from the synthesized netlist until the RTL
+# freeze
+override export DIE_AREA =
+override export CORE_AREA =
+export MACRO_PLACEMENT_TCL = $(TWO_SLICE_DIR)/macros.tcl
+
+# Bump pads: the arms are too low for release 1.0's diagonal of 25 um, so
+# VSS sits 18 um up and right of VDD, which gives each rail two pads over the
+# north arm. The grid has no local straps until the IR map calls for them.
+export BUMP_VDD_ANCHOR = 9.7 9.7
+export BUMP_VSS_ANCHOR = 27.7 27.7
+export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl

@@ -639,12 +639,17 @@ ci:
 	$(call ci_step,check-tools)
 	$(call ci_step,eco1-src)
 	$(call ci_step,eco2-src)
-	@$(MAKE) --no-print-directory -j3 --output-sync=target ci-release ci-1g ci-eco2-steps
+	$(call ci_step,two-slice-src)
+	@$(MAKE) --no-print-directory -j7 --output-sync=target ci-signoffs ci-release ci-1g-signoff ci-1g ci-eco2-steps ci-2s-signoff ci-2s
 	@echo "ci: all steps passed"
 
-# release 1.0 and 1.1, side by side with the 1 GHz grade
+# Every level's bench build is one long compile, and the layouts take a few
+# minutes each, so all of them run side by side. The bench runs take
+# CI_SIGNOFF_CORES threads each.
+CI_SIGNOFF_CORES ?= 3
+
+# release 1.0's layout checks
 ci-release:
-	$(call ci_step,ci-signoffs)
 	$(call ci_step,place)
 	$(call ci_step,ci-checks)
 	$(call ci_step,ci-equivalence)
@@ -659,7 +664,7 @@ ci-release:
 	$(call ci_step,check-reset-x-fault)
 	$(call ci_step,check-scan-fault)
 	$(call ci_step,check-bist-fault)
-	@echo "ci: release 1.0 and 1.1 steps passed"
+	@echo "ci: release 1.0 layout steps passed"
 
 # the placed-database steps, for the level that make's variables give
 ci-placed:
@@ -671,7 +676,7 @@ ci-placed:
 # sign-off runs
 # $(call ci_signoff,OPTIONS,LOG,VERDICTS[,CONFIG]) passes only on one of
 # VERDICTS (as PARTIAL|OPEN) on the last line, with exit 0.
-ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) $(1) > $(2) 2>&1; status=$$?; \
+ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) -j $(CI_SIGNOFF_CORES) $(1) > $(2) 2>&1; status=$$?; \
   cat $(2); verdict=$$(tail -1 $(2) | grep -oE '^SIGNOFF [A-Z]+'); \
   echo "$$status $$verdict" | grep -qxE '0 SIGNOFF ($(3))' || \
     { echo "ci: $${verdict:-no verdict} with exit $$status, not SIGNOFF $(3)"; exit 1; }
@@ -679,10 +684,9 @@ ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) $(1
 ci-signoff:
 	$(call ci_signoff,--only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff-ci,$(BUILD)/signoff-ci.txt,PARTIAL|OPEN)
 
-# Each level's bench build is one long compile, so the two levels run side
-# by side.
 ci-signoffs:
 	@$(MAKE) --no-print-directory -j2 ci-signoff ci-eco1
+	@echo "ci: release 1.0 and 1.1 benches passed"
 
 # ECO 1's RTL and bench, on the patched copy
 CI_ECO1_ONLY ?= lock,design,bench
@@ -1176,7 +1180,7 @@ signoff-1g: $(ECO1_SRC)/patched
 ci-1g-signoff: $(ECO1_SRC)/patched
 	$(call ci_signoff,--only $(CI_ECO1_ONLY) --out $(BUILD)/signoff-ci-1g,$(BUILD)/signoff-ci-1g.txt,PARTIAL|OPEN,signoff/hpt_top_1g.toml)
 
-ci-1g: ci-1g-signoff
+ci-1g: $(ECO1_SRC)/patched
 	@$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-placed
 	@echo "ci: 1 GHz grade steps passed"
 
@@ -1304,7 +1308,7 @@ ci-eco2-steps:
 # flow, checks and views are release 1.0's targets, run in a make of their
 # own with the derivative's settings, hooks and constraints.
 
-.PHONY: two-slice two-slice-src signoff-2s ci-2s ci-2s-signoff
+.PHONY: two-slice two-slice-src two-slice-handoff signoff-2s ci-2s ci-2s-signoff
 
 TWO := $(BUILD)/2s
 TWO_SRC := $(TWO)/src
@@ -1328,7 +1332,8 @@ TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(
   FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
   SIGNOFF_CONFIG=signoff/hpt_top_2s.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_2s SIGNOFF_LOG=$(BUILD)/signoff-2s \
-  DOC_PICTURE=doc/pictures/hpt_top_2s.png
+  DOC_PICTURE=doc/pictures/hpt_top_2s.png POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
+  OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault"
 
 # The derivative's flow runs on 8 threads, which its results depend on.
 TWO_CORES := 8
@@ -1340,12 +1345,46 @@ two-slice-%: $(TWO_SRC)/patched
 
 two-slice: two-slice-final
 
+# CI: the derivative's RTL and bench with its mutants, and its flow through
+# placement with the placed checks, its early sign-off and the equivalence of
+# the placed netlist
+CI_2S_ONLY ?= lock,design,bench,mutants
+
+ci-2s-signoff: $(TWO_SRC)/patched
+	$(call ci_signoff,--only $(CI_2S_ONLY) --out $(BUILD)/signoff-ci-2s,$(BUILD)/signoff-ci-2s.txt,PARTIAL|OPEN,signoff/hpt_top_2s.toml)
+
+ci-2s: $(TWO_SRC)/patched
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) ci-placed
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) check-floorplan
+	@echo "ci: two-slice steps passed"
+
+# hand-off views
+# The views are written and checked under the block's own name in
+# build/2s/views, and copied with the macro renamed hpt_top_2s into
+# build/2s/handoff, so that the controller's library can hold both blocks.
+TWO_HANDOFF := $(TWO)/handoff
+
+two-slice-handoff:
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) views-level
+	@rm -rf $(TWO_HANDOFF) && mkdir -p $(TWO_HANDOFF)
+	@for view in $(sort $(wildcard $(TWO)/views/hpt_top.*)); do \
+	  name=$$(basename $$view); \
+	  $(or $(PYTHON_EXE),python3) flow/views_rename.py hpt_top hpt_top_2s $$view $(TWO_HANDOFF)/hpt_top_2s$${name#hpt_top} \
+	    >> $(TWO_HANDOFF)/rename.log || exit 1; \
+	done
+	@ls $(TWO_HANDOFF)
+
+signoff-2s: $(TWO_SRC)/patched
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) final $(TWO)/checks/final.v views-level
+	@$(MAKE) --no-print-directory two-slice-handoff
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) -o $(TWO)/final.odb signoff-level
+
 # ---------------------------------------------------------------------------
 # Whole sign-off
-# make signoff builds releases 1.0 to 1.3 from whatever build/ holds
-# (everything, in a clean checkout), and runs the sign-off command on each
-# level and then the project's own checks on that level's final netlist and
-# layout. Every check runs even when an earlier one fails, and the target
+# make signoff builds releases 1.0 to 1.3 and the derivative from whatever
+# build/ holds (everything, in a clean checkout), and runs the sign-off
+# command on each level and then the project's own checks on that level's
+# final netlist and layout. Every check runs even when an earlier one fails, and the target
 # fails if any did or if a verdict is SIGNOFF FAIL or ERROR. SIGNOFF OPEN
 # means every miss is on the pending list.
 
@@ -1406,18 +1445,37 @@ signoff-eco1: eco1
 	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb $(ECO1)/checks/final.v views-level
 	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb signoff-level
 
-signoff:
+# Levels that build on another run in the same chain, and the chains run
+# side by side: release 1.0 then ECO 1, the grade then ECO 2, and the
+# derivative. The patched sources are made first, since two chains read
+# ECO 1's. Each chain's output is shown when it ends.
+.PHONY: signoff-chain-1.0 signoff-chain-1g signoff-chain-2s
+
+signoff-chain-1.0:
 	@failed=0; \
 	echo "== hpt_top (release 1.0)"; $(MAKE) --no-print-directory signoff-1.0 || failed=1; \
 	echo "== hpt_top_eco1 (release 1.1)"; $(MAKE) --no-print-directory signoff-eco1 || failed=1; \
+	exit $$failed
+
+signoff-chain-1g:
+	@failed=0; \
 	echo "== hpt_top_1g (release 1.2)"; $(MAKE) --no-print-directory signoff-1g || failed=1; \
-	echo "== release 1.0, 1.1 and 1.2 layouts"; $(MAKE) --no-print-directory check-release-defs || failed=1; \
 	echo "== hpt_top_1g_eco2 (release 1.3)"; $(MAKE) --no-print-directory signoff-eco2 || failed=1; \
+	exit $$failed
+
+signoff-chain-2s:
+	@echo "== hpt_top_2s (two-slice derivative)"; $(MAKE) --no-print-directory signoff-2s
+
+signoff:
+	@$(MAKE) --no-print-directory eco1-src eco2-src two-slice-src
+	@failed=0; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-chain-1.0 signoff-chain-1g signoff-chain-2s || failed=1; \
+	echo "== release 1.0 to 1.3 layouts"; $(MAKE) --no-print-directory check-release-defs || failed=1; \
 	[ $$failed -eq 0 ] && echo "signoff: every level passed" || { echo "signoff: a level failed"; exit 1; }
 
-# The grade and ECO 2 share release 1.0's scripts, whose new variables must
-# leave the release 1.0, 1.1 and 1.2 final DEFs byte for byte as recorded in
-# RELEASE_DEF_SUMS (sha256 and path in the build folder).
+# The grade, ECO 2 and the derivative share release 1.0's scripts, whose new
+# variables must leave the release 1.0 to 1.3 final DEFs byte for byte as
+# recorded in RELEASE_DEF_SUMS (sha256 and path in the build folder).
 .PHONY: check-release-defs check-release-defs-fault
 RELEASE_DEF_SUMS ?= signoff/release_defs.sha256
 
@@ -1429,7 +1487,7 @@ check-release-defs:
 	  elif [ "$$(sha256sum < $(BUILD)/$$path | cut -d' ' -f1)" = "$$sum" ]; then echo "  $$path: as recorded"; \
 	  else echo "  $$path: differs from the recorded layout"; failed=1; fi; \
 	done < $(RELEASE_DEF_SUMS); \
-	[ $$checked -eq 3 ] || { echo "  $(RELEASE_DEF_SUMS) lists $$checked layouts, not 3"; failed=1; }; \
+	[ $$checked -eq 4 ] || { echo "  $(RELEASE_DEF_SUMS) lists $$checked layouts, not 4"; failed=1; }; \
 	$(call verdict,$@)
 
 # The check must refuse a recorded sum that is one digit off.

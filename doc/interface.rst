@@ -12,8 +12,11 @@ block behaves in functional mode as release 1.0 did, except that index
 longer (see the integration notes). Release 1.2 is release 1.1 with
 ``core_clk`` at 1.0 ns. Release 1.3 is release 1.2 with ECO 2, which
 changes only how ``ing_rst_n`` is asserted (see Resets). The
-parameter ``SLICES`` is 4 in the delivered block, and the figures below are
-for four slices unless a formula is given.
+parameter ``SLICES`` is 4 in releases 1.0 to 1.3. The two-slice derivative,
+``hpt_top_2s``, is release 1.3's function with ``SLICES`` = 2 and
+``core_clk`` at 900 MHz, on the same ports, packets and registers. The
+figures below are for four slices unless a formula or a two-slice figure is
+given.
 
 Ports
 -----
@@ -88,17 +91,18 @@ answer          [63:60]           0xC
                 [31:0]            register value
 =============== ================= =================================================
 
-All other bits are 0. A report is the header followed by N pairs of page
-beats, so it has 2N + 1 beats, and ``rpt_tlast`` is set on its last beat
+All other bits are 0, and at two slices bit 33 of a first page beat is 0
+as well. A report is the header followed by N pairs of page beats, so it has
+2N + 1 beats, and ``rpt_tlast`` is set on its last beat
 (on the header when N is 0).
 
 Counting
 --------
 
 Each record is sent to the slice given by its page number modulo
-``SLICES`` (page[1:0] for four slices), so consecutive pages go round the
-slices. Each slice runs Space-Saving over 128 monitored pages with these
-rules.
+``SLICES`` (page[1:0] for four slices, page[0] for two), so consecutive
+pages go round the slices. Each slice runs Space-Saving over 128 monitored
+pages with these rules.
 
 * A record of a monitored page adds 1 to its count.
 * A record of a new page, while the slice monitors fewer than 128 pages,
@@ -148,12 +152,19 @@ retired (14 or 15 at the full link rate with pages spread evenly, and 1
 when the block is idle), 8 cycles cover the slices' first offers, the
 header and the clear, and each page takes two beats. A stalled consumer
 adds its stall cycles. At the full link rate a report of 64 pages freezes
-the block for about 150 cycles, and one of 16 pages for about 54.
+the block for about 150 cycles, and one of 16 pages for about 54. At two
+slices the drain at the full link rate is about 30 cycles, because each
+slice then holds eight records in flight and applies one every 4 cycles,
+so a report of 64 pages freezes the block for about 166 cycles and one of
+16 pages for about 70.
 
 Firmware that moves only a few pages each epoch can lower ``REPORT_LEN``
 to shorten the freeze. Each page left out saves two cycles, and at the
 full link rate the link brings 0.889 records a cycle, so a report of 16
 pages in place of 64 saves 96 cycles and about 85 freeze drops per epoch.
+At two slices the same report saves as many freeze drops, but the slices
+take only 0.5 records a cycle, so about 48 more records are counted and the
+rest become queue drops.
 
 The epoch timer counts core cycles while ``CTRL.timer_enable`` and
 ``CTRL.track_enable`` are 1, ``EPOCH_LEN`` is not 0 and no report is in
@@ -205,6 +216,17 @@ Throughput. Each slice applies one record every 4 core cycles, so the
 block can count ``SLICES``/4 records per core cycle. At the full link rate
 (800 MHz against 900 MHz) the link brings 0.889 records per core cycle.
 
+============ ==================== ================= ================================
+Slices       Slices take, per     Link at full      Queue drops per 1,000 cycles,
+             1,000 core cycles    rate              pages spread evenly
+============ ==================== ================= ================================
+4            1,000                889               none
+2            500                  889               about 389
+============ ==================== ================= ================================
+
+At two slices a record that finds its slice's eight in-flight slots taken
+is a queue drop, so the link is not held for the excess.
+
 Registers
 ---------
 
@@ -216,10 +238,10 @@ Index  Name                 Access Reset        Fields
 ====== ==================== ====== ============ ======================================================
 0x00   CTRL                 rw     0x0000_0001  [0] track_enable, [2:1] track_filter, [3] timer_enable
 0x01   EPOCH_LEN            rw     0            epoch timer length in core cycles (0 stops the timer)
-0x02   STATUS               ro                  [0] report in progress, [1] BIST running, [2] ingress idle, [11:8] ``SLICES``
+0x02   STATUS               ro                  [0] report in progress, [1] BIST running, [2] ingress idle, [11:8] ``SLICES`` (4, or 2 at two slices)
 0x03   EPOCH                ro     0            reports sent since reset
 0x04   BIST_CTRL            rw     0            write [0] = 1 to start; read [0] busy, [1] done, [2] fail, [3] rejected
-0x05   BIST_FAIL            ro     0            bit 3s + m set when macro m of slice s failed
+0x05   BIST_FAIL            ro     0            bit 3s + m set when macro m of slice s failed ([11:0], or [5:0] at two slices)
 0x06   REPORT_LEN           rw     0x0000_0040  most pages in a report, 0 to 64 (added by ECO 1)
 0x07   ID                   ro     0x4850_5401  block identifier
 0x08   STAT_RECORDS         ro     0            records counted
@@ -248,9 +270,11 @@ FIFO's crossing, so that order is free, and the header's N shows which
 value was used.
 
 In ``BIST_FAIL`` the macros are numbered 0
-(tag store), 1 (entry table) and 2 (bucket table). The statistics counters
-wrap at 2^32. A clear and an increment in the same cycle leave the counter
-at 0.
+(tag store), 1 (entry table) and 2 (bucket table), and the bits above the
+last slice's read 0. An idle block's ``STATUS`` reads 0x0000_0404 at four
+slices and 0x0000_0204 at two, and ``ID`` is the same at both. The
+statistics counters wrap at 2^32. A clear and an increment in the same
+cycle leave the counter at 0.
 
 A register read is answered on the report stream, with the value that the
 register had when the read was decoded. Up to four answers wait in the
@@ -267,8 +291,9 @@ Memory BIST
 -----------
 
 The BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-up r0) on all twelve macros at once, at the core clock. It performs 1,280
-operations, one per cycle, so a run takes about 1,285 cycles. A write of
+up r0) on all twelve macros at once (six at two slices), at the core
+clock. It performs 1,280 operations, one per cycle, so a run takes about
+1,285 cycles at either slice count. A write of
 ``BIST_CTRL`` with bit 0 set starts it only while ``CTRL.track_enable`` is
 0, no report is in progress and the ingress is idle. ``busy`` then reads 1
 from the next packet on. A request that is not accepted sets ``rejected``
@@ -363,6 +388,10 @@ fall as before, and the rest of the table above holds. In scan mode the
 pin still passes straight through. ``ing_rst_n`` must be low when
 ``scan_mode`` falls, because the synchronizer's second flop is clear until
 the next ``ing_clk`` edge.
+
+The two-slice derivative takes the assertion of ``ing_rst_n`` in the same
+way, with ``core_clk`` at 900 MHz. Its 20 ns minimum is 16 ``ing_clk`` and
+18 ``core_clk`` cycles, as stated at the top of this section.
 
 Ordering
 --------

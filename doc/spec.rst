@@ -672,3 +672,216 @@ that the domain is in reset from edge 3. The same sweep on release 1.2's
 netlist must fail. The hand-off abstract of the ECO level covers M1 to M7
 with obstructions, cut back only around the pins, in place of the drawn
 shapes of release 1.2's 72 MB abstract.
+
+Two-slice derivative
+--------------------
+
+A lower-cost expander needs the tracker at half the throughput on a
+smaller block. The statement of work accepts two to four slices, with
+throughput at ``SLICES``/4 records per core cycle, so the derivative
+``hpt_top_2s`` has two slices and six register-file macros on an L outline
+of its own. It is held to every target of the statement of work at that
+work's clocks: 900 MHz core, 800 MHz link and 100 MHz scan shift.
+It carries release 1.3's function, which is release 1.0's RTL with ECO 1
+(``REPORT_LEN``) and ECO 2 (the link reset through its synchronizer). Here
+ECO 2 comes in through synthesis rather than as a metal change. The RTL is
+a copy of ``rtl/`` with ``eco/eco1.patch``, ``eco/eco2.patch`` and then
+``two_slice/rtl.patch`` applied, and the last patch only sets ``SLICES = 2``
+in ``hpt_top``. The derivative is a level of its own, built from synthesis
+in ``build/2s``, and releases 1.0 to 1.3 stay as they are.
+
+Units at two slices
+~~~~~~~~~~~~~~~~~~~
+
+The cells and flops below are those of the first synthesis (run 19). The
+area counts every flop at its scan flop's area, and each slice's figure
+includes its three macros (843 um2).
+
+============ ============================================================ ====== ===== ========
+Unit         At two slices                                                Cells  Flops Area um2
+============ ============================================================ ====== ===== ========
+ingress      hash on page[0], 1-to-2 crossbar, two in-flight tables       6,051  2,111 1,223
+slice 0      unchanged                                                    8,303  1,678 2,096
+slice 1      unchanged                                                    8,378  1,678 2,100
+merge        two-way compare                                              950    207   148
+registers    slice count of 2 in ``STATUS``, six BIST fail bits           1,919  477   311
+memory BIST  one March C- sequencer for six macros                        150    28    21
+top          resets and stream gating                                     48     15    7
+total                                                                     25,799 6,194 5,905
+============ ============================================================ ====== ===== ========
+
+The ingress steers each record by page[0], the page number modulo 2,
+through a 1-to-2 crossbar. The merge compares the offers of two slices and
+takes the lower slice on a tie, so the slice field of a page beat is 0 or 1.
+The BIST's one sequencer drives the collars of all six macros at once with
+the same 1,280 operations, so a run still takes about 1,285 cycles. Its fail
+register has 3 x ``SLICES`` = 6 bits, and the slice-count field of
+``STATUS`` (bits [11:8]) reads 2. The block identifier is unchanged, so
+firmware tells the derivative from the four-slice releases by that field.
+
+Rates and the freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Two slices apply at most 500 records per 1,000 core cycles, one update per
+slice every four cycles. At its full rate the link offers 889 per 1,000 core
+cycles (800 MHz against 900 MHz). With pages spread evenly, about 389 of
+them per 1,000 cycles find their slice's eight in-flight slots taken and
+are dropped as queue drops, and the link is never held for them. The
+locked goals are ``records_per_kcycle`` and ``capacity_per_kcycle`` of at
+least 495, 99% of 500. The pipeline is unchanged, so a record that meets
+no contention still takes 12 cycles from the FIFO pop to its counter write.
+At the full link rate a record also waits in its slice queue.
+
+The drain is longer than at four slices. When the epoch end is taken at the
+full link rate, each slice holds eight records in flight and applies one
+every four cycles, so D is about 30 cycles. A report of 64 pages then
+freezes the block for about 166 cycles, and one of 16 pages for about 70.
+Each page left out of the report still saves about 1.8 freeze drops, but
+only one more record is counted for it, because the slices take 0.5 records
+a cycle and the rest become queue drops.
+
+Resets at 900 MHz
+~~~~~~~~~~~~~~~~~
+
+ECO 2's sequence is counted in ``ing_clk`` edges and is unchanged. Its
+argument that the beats captured at edges 1 and 2 are never popped needs a
+core period shorter than the link period by more than the difference
+between the fall's arrivals at the first flops of ``u_ing_reset`` and
+``u_ing_pin``. At 1.111 ns that difference must stay under 0.139 ns, where
+the 1 GHz grade allowed 0.25 ns, and the bounds of 200 ps on those two
+paths, which the constraints keep from ECO 2, do not ensure it by
+themselves. The derivative's layout must therefore show
+the two arrivals within 0.139 ns of each other at SS and FF. The read
+side's reset takes three core edges of 1.111 ns, 0.33 ns longer than in the
+1 GHz grade, and the 20 ns minimum (16 ``ing_clk`` and 18 ``core_clk``
+cycles) still covers the sequence.
+
+Floorplan
+~~~~~~~~~
+
+The outline is release 1.0's L, sized in the same way from the first
+synthesis. Its cells and six macros take 5,453 um2, or A = 5,905 um2 with
+every flop counted at its scan flop's area. At 52% of the L's area of
+3W²/8,
+
+    W = sqrt(8 A / (3 x 0.52)) = sqrt(8 x 5,905 / 1.56) = 174.0 um,
+
+which rounds up to release 1.0's step of 1.08 um as W = 174.96 um. So
+H = 87.48 um, each arm is 43.74 um tall, the L has 11,479 um2 in a bounding
+box of 15,305 um2, and the utilization at the floorplan is 51.4%. The core
+is the L inset by two rows (0.54 um). As before, the outline is fixed at
+RTL freeze from the synthesized scan netlist.
+
+.. code-block:: text
+
+     H +---------+-------+
+       | ingress | regs  |                notch: no cells, wires or grid
+       | (link   | BIST  |
+       |  pins)  |       |
+   H/2 +---------+-------+-----------------------------------------------+
+       |   crossbar to slice 1, east under the inside corner   -->       |
+       |  slice 0 engine    |merge|                slice 1 engine        |
+       |  bucket entry tag  |pins |                  tag entry bucket    |
+     0 +--------------------+-----+--------------------------------------+
+       0                  0.3W  0.4W                                     W
+
+Release 1.0 put slice 0 in the north arm. At two slices the north arm
+(3,826 um2) is needed for the ingress at its west edge under the link pins,
+with the registers and BIST beside it toward the inside corner. Together
+they take about 1,555 um2 (the ingress about 1,220 um2 of it) of the
+1,990 um2 that 52% of the arm allows, and half a slice, about 1,050 um2
+with its macros, would not fit beside them. The south arm (7,653 um2)
+therefore holds both slices and the merge, about 4,340 um2 or 57% of it,
+against 41% in the north arm.
+
+Slice 0 sits at the west end of the south arm, straight below the ingress,
+and slice 1 at the east end. Each slice's three macros stand in a row on
+the south edge, 45.08 um wide (three 8.36 um macros and two 10 um pin
+channels) and 33.6 um tall. Slice 0's row starts at x = 0.54 um with the
+bucket table (MY), entry table (R0) and tag store (R0). Slice 1's row ends
+at the core's east edge with the tag store (MY), entry table (MY) and
+bucket table (R0). In both rows the entry and bucket tables face each
+other across one channel and the tag store faces its own, as in release
+1.0. The arms are only 43.74 um tall, so the macros leave about 9.6 um above
+them, and the engines spread beside their rows and up into the middle of
+the arm. The merge sits by the report and test pins on the south edge
+(0.30 W to 0.39 W), and ``core_clk`` enters from 0.39 W to 0.40 W. The link
+pins are on the west edge from H/2 + 1 um to H/2 + 31 um. The crossbar
+from the ingress to slice 1 runs east along the top of the south arm,
+under the inside corner, and no macro is placed in that band or in front
+of a pin span.
+
+The first placement (run 20) has +94 ps of setup slack at SS and +5 ps of
+hold, with scan flops, clock gates, OCV and uncertainty. These are the
+plan's starting figures.
+
+Bumps
+~~~~~
+
+Pads stay 16 um squares at a 50 um pitch for each rail, used only where
+they lie wholly over the L. Release 1.0's diagonal, with VSS 25 um up and
+right of VDD, cannot give each rail two pads over both 43.74 um arms. A
+pad lies wholly in an arm when its centre is at least 8 um inside the
+arm's edges, which is y = 8 to 35.74 um in the south arm and 51.74 to
+79.48 um in the north arm. A rail's row at y has its next row at y + 50, so
+the row serves both arms only for y from 8 to 29.48 um, a band 21.48 um
+tall. The same holds for x, where the north arm must take two columns 50 um
+apart below x = 79.48 um. Both rails' anchors must lie in that band, so
+VSS can sit at most 21.48 um up and right of VDD.
+
+The derivative places VSS 18 um up and right of VDD: VDD pads are centred
+at (9.7 + 50i, 9.7 + 50j) um and VSS pads at (27.7 + 50i, 27.7 + 50j) um.
+The pair then has 1.7 um of the band to spare at its low end and 1.78 um at
+its high end, and the nearest VDD and VSS pads are 25.5 um apart centre to
+centre, with 2 um between their edges.
+
+====== ===== ================================================ ==================================
+Rail   Pads  South arm                                        North arm
+====== ===== ================================================ ==================================
+VDD    6     4 (y = 9.7 um, x = 9.7, 59.7, 109.7, 159.7 um)   2 (y = 59.7 um, x = 9.7, 59.7 um)
+VSS    5     3 (y = 27.7 um, x = 27.7, 77.7, 127.7 um)        2 (y = 77.7 um, x = 27.7, 77.7 um)
+====== ===== ================================================ ==================================
+
+The margins are small. The top VSS pads end 1.78 um below the die's top
+edge (and 1.78 um west of the notch), and the lowest VDD pads start 1.7 um
+above its bottom edge. The pads hold down to W = 171.4 um, three steps
+below this outline, and the floorplan script still fails when a rail has
+fewer than two pads over either arm. The M9 straps keep release 1.0's
+phase, which puts 4 to 6 um of each rail's straps under each of its pads.
+
+Power and IR
+~~~~~~~~~~~~
+
+The base grid is release 1.0's uniform grid, with no local straps until the
+IR map calls for them. At two slices the link outruns the slices, so the
+workload's sustained update phase already has both slices and the crossbar
+at their full rate, and the ingress pops at the link's full rate. The
+virus is therefore composed without the 9/8 scaling, from the window's
+power plus the merge and stream power of a report window, and each macro
+counts 2.0 mW (12 mW for six). The ratio r of window to virus power will be
+near 1. Until it is measured, the IR limit at the window's power stays at
+release 1.0's 2.28% (r = 0.952). It is then 3 / 1.25 x r %. The measured
+power, r and limit are set at the RTL freeze, and the drop figures on each
+rail are given by the first full pass.
+
+Build and check time
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's flow reaches GDS in about six minutes at 8 threads. CI
+adds its lock, design and bench checks with mutants, its flow through
+placement with the placed checks, its early sign-off run and the
+equivalence proof of its placed netlist. Every level's bench build is one
+long compile of about 15 to 20 minutes, so CI runs all the benches and all
+the placements side by side, with 3 threads for each bench, to stay near
+20 minutes. ``make signoff`` runs three chains side by side, each level
+after the one that it builds on: release 1.0 then ECO 1, the grade then
+ECO 2, and the derivative. Run 18 took 3 hours 28 minutes for the four
+levels one after another, and the longest chain is about half of that, so
+the five levels should fit in well under four hours.
+
+Testbench at two slices
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the full link rate the workload drops records by design, so the checks
+that assumed otherwise follow this specification at the two-slice ratio,
+and the changed checks are listed below.

@@ -50,7 +50,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route eco final picture picture-routed doc-picture doc-pins reports timing check-floorplan check-floorplan-fault bumps-shifted FORCE
+.PHONY: synth floorplan place cts grt route eco final picture picture-routed doc-picture doc-picture-placed doc-pins reports timing check-floorplan check-floorplan-fault bumps-shifted FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -185,6 +185,14 @@ doc-picture: $(FINAL_DIR)/hpt_top.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(DOC_PICTURE)) PICTURE_WIDTH=640 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/doc-picture.log 2>&1
 
+# The run records' picture of the first placement, generated and committed
+DOC_PICTURE_PLACED ?= doc/pictures/hpt_top_placed.png
+
+doc-picture-placed: $(BUILD)/placed.def flow/picture.tcl
+	@mkdir -p doc/pictures
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(DOC_PICTURE_PLACED)) PICTURE_WIDTH=640 \
+	  $(PICTURE) flow/picture.tcl > $(BUILD)/doc-picture-placed.log 2>&1
+
 # The pin table of the integration notes is generated from the final layout
 # and committed.
 doc-pins: $(FINAL_DIR)/hpt_top.def flow/pin_table.py
@@ -252,8 +260,10 @@ check-floorplan: $(FLOORPLAN_CHECK_ODB)
 
 # The bump check must fail with the VSS pads moved half a pitch north, where
 # the south arm keeps none.
+BUMPS_SHIFTED_VSS ?= 42 67
+
 bumps-shifted: $(BUILD)/floorplan.odb
-	! BUMP_VSS_ANCHOR="42 67" FLOORPLAN_ODB=$< $(PLACE_ROUTE) -exit flow/check_bumps.tcl
+	! BUMP_VSS_ANCHOR="$(BUMPS_SHIFTED_VSS)" FLOORPLAN_ODB=$< $(PLACE_ROUTE) -exit flow/check_bumps.tcl
 
 # The floorplan check must refuse a placement with a flipped macro.
 check-floorplan-fault: $(BUILD)/placed.odb
@@ -1327,13 +1337,17 @@ $(TWO_SRC)/patched: $(TWO)/stamps/src
 	done > $(TWO)/patch.log 2>&1 || { cat $(TWO)/patch.log; false; }
 	@touch $@
 
-TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(TWO_SRC)/tb \
+# The bump anchors of two_slice/config.mk also reach the project's own grid
+# and IR scripts, which run outside the flow.
+TWO_BUMPS = $(shell sed -n 's/^export \(BUMP_V[DS]*_ANCHOR\) *= *\(.*\)$$/\1="\2"/p' two_slice/config.mk)
+
+TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_SHIFTED_VSS="27.7 52.7" BIST_STUCK=1,1,77,40,1 RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(TWO_SRC)/tb \
   FLOW_CONFIG=two_slice/config.mk FLOW_SETTINGS="flow/config.mk two_slice/config.mk" \
   FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
   SIGNOFF_CONFIG=signoff/hpt_top_2s.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_2s SIGNOFF_LOG=$(BUILD)/signoff-2s \
-  DOC_PICTURE=doc/pictures/hpt_top_2s.png POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
-  OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault"
+  DOC_PICTURE=doc/pictures/hpt_top_2s.png DOC_PICTURE_PLACED=doc/pictures/hpt_top_2s_placed.png POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
+  OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault check-scan-exit check-scan-exit-fault"
 
 # The derivative's flow runs on 8 threads, which its results depend on.
 TWO_CORES := 8
@@ -1356,6 +1370,7 @@ ci-2s-signoff: $(TWO_SRC)/patched
 ci-2s: $(TWO_SRC)/patched
 	@$(MAKE) --no-print-directory $(TWO_LEVEL) ci-placed
 	@$(MAKE) --no-print-directory $(TWO_LEVEL) check-floorplan
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) bumps-shifted
 	@echo "ci: two-slice steps passed"
 
 # hand-off views
@@ -1510,6 +1525,7 @@ check-release-defs-fault:
 
 include tools/gls.mk
 include tests/reset_sweep/sweep.mk
+include tests/scan_exit/scan_exit.mk
 
 .PHONY: check-gls-timed check-gls-timed-fault check-gls-timed-hold-fault
 

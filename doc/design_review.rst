@@ -482,3 +482,88 @@ carries each fix.
      - The plan and the interface say so. The loss is that of any beat in
        the FIFO at a link reset, as before the ECO.
      - The interface's reset section.
+
+Two-slice derivative review
+---------------------------
+
+A reader who had no part in the derivative's plan worked cases through the
+requirements and the plan in *Two-slice derivative* of the specification,
+with the interface's two-slice figures, the derivative's settings, hooks,
+constraints and locked limits. The review ran after the first synthesis
+and placement (runs 19 and 20) and beside the first sign-off run (run 22),
+whose logs it read, and before the second pass and the RTL freeze. It found
+no fault in the pin counts and spans, the outline's arithmetic, the bump
+positions and margins, the port budgets, the reset arrivals, the scan
+chains or the BIST's length. Its five findings are below, and the plan
+carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The bench was the four-slice bench with the slice count changed.
+       At the full link rate about 778 records of each 2,000-cycle epoch
+       are queue drops, and the workload run failed each epoch on "queue
+       drops with the link below the slices' rate". The freeze runs'
+       bounds assume a drain of 14 or 15 cycles where the plan gives about
+       30, and the directed tests send records at the link's rate and
+       expect no queue drops. The power virus step, which simulates the
+       workload, stops on the same errors.
+     - Serious
+     - The bench patch makes each such check follow the specification at
+       two slices, and the plan lists every changed check with its reason
+       and states the drain and the freeze bounds.
+     - The sign-off bench at two slices (16 checks), with both throughput
+       figures at 495 or more, and the power virus step.
+   * - D2
+     - The design file planted the BIST fault in slice 2 (``+stuck=2,...``),
+       and so did the own check's default, but the derivative has slices 0
+       and 1, so nothing was planted and the fault run expected a
+       ``BIST_FAIL`` bit (bit 7) that its six-bit field cannot hold.
+     - Medium
+     - The fault goes into slice 1 (``BIST_FAIL`` bit 4) in the design file
+       and in the derivative's own checks, and the BIST test refuses a
+       fault in a slice that ``STATUS`` does not show.
+     - The bench's ``bist_fault`` run and ``make two-slice-check-bist``
+       with the stuck bit.
+   * - D3
+     - The bump anchors were set in the derivative's flow settings only.
+       The own IR scripts run outside the flow and took release 1.0's
+       anchors (17 and 42 um), which leave one VSS pad and none over the
+       north arm, so ``ir-map-base`` and ``ir-hot-spots`` would fail.
+     - Medium
+     - The derivative's make variables read the anchors from its settings
+       and pass them to every script, and the shifted-bump check runs on
+       the derivative too.
+     - ``make two-slice-ir-map-base`` and ``make two-slice-bumps-shifted``
+       (CI).
+   * - D4
+     - The plan left out release 1.0's local straps (a mesh toward the
+       nearest pad for a macro more than 35 um from every pad of a rail,
+       and M5 straps at each macro clock tap). Slice 1's bucket table is
+       43.8 um from its nearest VSS pad. The project's map at 2.0 mW a
+       macro is estimated at 1.6% on VSS, but the sign-off command counts
+       each macro at about 6.9 mW against 2.28%, and a sheet model of the
+       L puts that point at 2.0% to 3.9%.
+     - Medium (estimate)
+     - The derivative keeps release 1.0's rule for local straps
+       (``flow/hot_spots.tcl``), which meshes that table toward its VSS
+       pad and adds the clock-tap straps.
+     - The sign-off ``ir`` check and ``make two-slice-ir-hot-spots``.
+   * - D5
+     - The plan's regions did not hold the units. Slice 0's region (the
+       south arm from 0 to 0.3 W) is 2,296 um2 for 2,096 um2 of slice,
+       and in run 20's placement 504 um2 of slice 0 sat in the north arm,
+       the registers and BIST in the south arm, and slice 1's queue flops
+       40 to 90 um from its macros.
+     - Low
+     - The plan describes the placement as it is, with slice 0 reaching
+       up under the ingress and the registers by the merge, and the placed
+       checks print each unit's area in each arm.
+     - ``make two-slice-check-floorplan`` (the units-by-arm lines).

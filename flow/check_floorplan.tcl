@@ -78,6 +78,38 @@ proc box_um {rect} {
   list [expr {[$rect xMin] / $dbu}] [expr {[$rect yMin] / $dbu}] [expr {[$rect xMax] / $dbu}] [expr {[$rect yMax] / $dbu}]
 }
 
+# units by arm, as placed
+# A report beside the plan's regions: each unit's cell and macro area in the
+# north arm (above H/2) and the south arm, taps and fill left out.
+set units {u_ingress u_regs u_mbist u_merge}
+for {set slice 0} {[$block findInst "g_slice\\\[$slice\\\].u_slice.u_engine_gate.u_icg"] ne "NULL"} {incr slice} {
+  lappend units "g_slice\\\[$slice\\\]"
+}
+set by_arm [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    continue
+  }
+  set unit other
+  foreach candidate $units {
+    if {[string first $candidate [$inst getName]] == 0} {
+      set unit [string map {\\ ""} $candidate]
+      break
+    }
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set arm [expr {($y0 + $y1) / 2 >= $height / 2 ? "north" : "south"}]
+  set key "$unit $arm"
+  set before [expr {[dict exists $by_arm $key] ? [dict get $by_arm $key] : 0.0}]
+  dict set by_arm $key [expr {$before + ($x1 - $x0) * ($y1 - $y0)}]
+}
+foreach unit [concat [string map {\\ ""} $units] other] {
+  set north [expr {[dict exists $by_arm "$unit north"] ? [dict get $by_arm "$unit north"] : 0.0}]
+  set south [expr {[dict exists $by_arm "$unit south"] ? [dict get $by_arm "$unit south"] : 0.0}]
+  puts [format "     %-12s north arm %7.0f um2, south arm %7.0f um2" $unit $north $south]
+}
+
 # nothing in the notch
 set found 0
 foreach inst [$block getInsts] {

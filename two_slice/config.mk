@@ -17,7 +17,6 @@ export MACRO_PLACEMENT_TCL = $(TWO_SLICE_DIR)/macros.tcl
 
 # Bump pads: the arms are too low for release 1.0's diagonal of 25 um, so
 # VSS sits 18 um up and right of VDD, which gives each rail two pads over the
-# north arm. The grid has no local straps until the IR map calls for them.
+# north arm. The local straps follow release 1.0's rule (hot_spots.tcl).
 export BUMP_VDD_ANCHOR = 9.7 9.7
 export BUMP_VSS_ANCHOR = 27.7 27.7
-export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl

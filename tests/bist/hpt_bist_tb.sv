@@ -124,6 +124,7 @@ module hpt_bist_tb;
 
   // expected outcome from the planted fault, if any
   logic [31:0] expect_fail = '0;
+  int planted_slice = -1;
 
   initial begin
     string plant;
@@ -140,6 +141,7 @@ module hpt_bist_tb;
         $finish;
       end
       expect_fail = 32'd1 << (3 * slice + macro);
+      planted_slice = slice;
     end
   end
 
@@ -153,6 +155,11 @@ module hpt_bist_tb;
     ing_rst_n = 1'b1;
     core_rst_n = 1'b1;
     repeat (40) @(negedge ing_clk);
+
+    // a fault planted in a slice that the block lacks would never show
+    read_register(REG_STATUS, value);
+    if (planted_slice >= int'(value[11:8]))
+      fail($sformatf("the fault is planted in slice %0d, and STATUS %h shows %0d slices", planted_slice, value, value[11:8]));
 
     // tracking off, then start
     write_register(REG_CTRL, 32'h0);

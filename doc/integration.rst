@@ -421,7 +421,8 @@ the controller sees at the pins:
   still in the FIFO at a link reset always was.
 * The core side, the release and ``rpt_*`` are unchanged.
 * In scan mode the pin still passes straight through. ``ing_rst_n`` must
-  be low when ``scan_mode`` falls, and both domains must be reset before
+  be low at a rising edge of the scan clock before ``scan_mode`` falls and
+  stay low while it falls, and both domains must be reset before
   functional use.
 
 The views are built by ``make eco2-views-level`` into ``build/eco2/views``

@@ -385,9 +385,12 @@ less than 1.0 ns before the first edge, the controller may still see
 ``link_ready`` high there, and the beat is then a transfer that is lost
 without a count, as one still in the FIFO would be. The core side sees the
 fall as before, and the rest of the table above holds. In scan mode the
-pin still passes straight through. ``ing_rst_n`` must be low when
-``scan_mode`` falls, because the synchronizer's second flop is clear until
-the next ``ing_clk`` edge.
+pin still passes straight through. ``ing_rst_n`` must be low at a rising
+edge of the scan clock before ``scan_mode`` falls, and stay low while it
+falls. The synchronizer's second flop is clear in scan mode and loads the
+first flop at the next ``ing_clk`` edge, so a pin that falls only after the
+last scan edge lets the link domain out of reset from edge 1 to edge 2
+after the exit (``link_ready`` stays low, since the pin gates it).
 
 The two-slice derivative takes the assertion of ``ing_rst_n`` in the same
 way, with ``core_clk`` at 900 MHz. Its 20 ns minimum is 16 ``ing_clk`` and

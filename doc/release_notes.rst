@@ -11,8 +11,8 @@ edge of ``ing_clk`` that sees the pin low, instead of at whatever phase the
 pin fell. ``link_ready`` is gated by the pin itself and still falls at
 once, within 0.44 ns. ``ing_clk`` must run while the pin is low, and the
 20 ns minimum stands. A beat offered in the two cycles after the fall is
-lost with the FIFO, and ``ing_rst_n`` must be low when ``scan_mode``
-falls. Everything else, the core side and the release included, is release
+lost with the FIFO, and ``ing_rst_n`` must be low at a scan clock edge
+before ``scan_mode`` falls. Everything else, the core side and the release included, is release
 1.2's. The interface's *Resets* section and the integration notes (*ECO 2
 on the 1 GHz grade*) give the details.
 

@@ -619,7 +619,11 @@ changes on leaving scan mode. The second flop is 0 until the next
 asserts the link domain's reset for part of a cycle, at any phase. The
 tester must therefore hold ``ing_rst_n`` low while ``scan_mode`` falls,
 and reset both domains before functional use, which the contents of the
-chains call for anyway.
+chains call for anyway. The pin must also be low at a scan clock edge
+before that, because the first flop keeps the pin's value from the last
+scan edge and the second loads it at edge 1 after the exit. A pin that
+falls only after the last scan edge lets the link domain out of reset
+from edge 1 to edge 2 (the scan exit test, ``make check-scan-exit``).
 
 Feasibility
 ~~~~~~~~~~~

@@ -778,25 +778,32 @@ RTL freeze from the synthesized scan netlist.
 
 .. code-block:: text
 
-     H +---------+-------+
-       | ingress | regs  |                notch: no cells, wires or grid
-       | (link   | BIST  |
-       |  pins)  |       |
-   H/2 +---------+-------+-----------------------------------------------+
-       |   crossbar to slice 1, east under the inside corner   -->       |
-       |  slice 0 engine    |merge|                slice 1 engine        |
-       |  bucket entry tag  |pins |                  tag entry bucket    |
-     0 +--------------------+-----+--------------------------------------+
-       0                  0.3W  0.4W                                     W
+     H +-------------------------+
+       | ingress (link pins)     |      notch: no cells, wires or grid
+       |                 slice 1 |
+       |  slice 0 engine   queue |
+   H/2 +-----------------+-------+---------------------------------------+
+       |  slice 0 engine | regs, BIST, merge |    slice 1 engine         |
+       |  bucket entry tag       | pins  |           tag entry bucket    |
+     0 +-------------------------+-------+-------------------------------+
+       0                       0.3W  0.4W                                W
 
 Release 1.0 put slice 0 in the north arm. At two slices the north arm
-(3,826 um2) is needed for the ingress at its west edge under the link pins,
-with the registers and BIST beside it toward the inside corner. Together
-they take about 1,555 um2 (the ingress about 1,220 um2 of it) of the
-1,990 um2 that 52% of the arm allows, and half a slice, about 1,050 um2
-with its macros, would not fit beside them. The south arm (7,653 um2)
-therefore holds both slices and the merge, about 4,340 um2 or 57% of it,
-against 41% in the north arm.
+(3,826 um2) holds the ingress at its west edge under the link pins, about
+1,220 um2 of cells, and slice 0's engine reaches up into it from below.
+Half a slice with its macros, about 1,050 um2, would not fit beside the
+ingress at 52%, so both slices and their macros are in the south arm
+(7,653 um2). The placer puts the registers, the BIST and the merge in the
+middle of the south arm by the pin span, since the statistics counters and
+register answers leave through the merge, and slice 1's queue and crossbar
+registers in the north arm's corner beside the notch, where the crossbar
+from the ingress turns south. The placed checks print each unit's area in
+each arm. In the first placement (run 20) the north arm held 1,219 um2 of
+the ingress, 504 um2 of slice 0 and 70 um2 of slice 1, and the south arm
+1,590 um2 of slice 0, 2,028 um2 of slice 1 (each with its 843 um2 of
+macros), 307 um2 of registers, 145 um2 of merge and 20 um2 of BIST. The
+north arm is then at 48% and the south arm at 55%, against 51.4% over the
+L.
 
 Slice 0 sits at the west end of the south arm, straight below the ingress,
 and slice 1 at the east end. Each slice's three macros stand in a row on

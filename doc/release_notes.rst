@@ -46,6 +46,15 @@ signoff/hpt_top_1g_eco2.toml --release`` on its build gave ``SIGNOFF PASS
 hpt_top_1g_eco2: 30 passed`` with the lock compared. Release 1.3 is signed
 off.
 
+.. image:: pictures/hpt_top_1g_eco2.png
+   :alt: The five nets that ECO 2 rerouted, on the grade's outline
+
+The five nets that ECO 2 routed again (``make doc-picture-eco2``): the
+reset pin's net from its buffers at the west edge to the synchronizer and
+the gate in front of ``link_ready``, the inverted ``scan_mode`` to the
+synchronizer's second flop, the tie net, the synchronizer's output and one
+neighbour that the router moved.
+
 Release 1.2
 -----------
 
@@ -57,6 +66,13 @@ outline, pins, pin order and bump pads, so it drops into the same place
 in the controller. Releases 1.0 and 1.1 are unchanged: their RTL, bench,
 constraints and layout scripts are as they were, and ``make signoff``
 checks that their rebuilt final DEFs are byte for byte those recorded.
+
+.. image:: pictures/hpt_top_1g.png
+   :alt: Routed hpt_top_1g, cells coloured by unit
+
+The 1 GHz grade (``make grade-doc-picture``), in the colours of release
+1.0's picture. Its placement is its own, around release 1.1's macros, pins
+and grid, and ECO 2 keeps every cell of it.
 
 At 1 GHz the 800 MHz link brings 0.8 records per core cycle, so the block
 counts 800 records a kilocycle at the link's full rate (release 1.1: 889),
@@ -105,6 +121,12 @@ nets. The interface and the specification describe release 1.1, and the
 integration notes give its scan chains (chains 5 and 6 are five and two
 flops longer).
 
+.. image:: pictures/hpt_top_eco1.png
+   :alt: The cells that ECO 1 added, on the same outline
+
+The 169 cells that ECO 1 added (``make doc-picture-eco1``), between the
+registers at the top left and the merge at the centre of the south arm.
+
 Release run
 ~~~~~~~~~~~
 
@@ -152,6 +174,13 @@ with the flow of commit ``6b4b112``. A clean checkout of that commit
 rebuilds every result with ``make signoff``, which gave ``SIGNOFF PASS hpt_top: 28 passed`` with every own check passing
 in run 10, and ``signoff run signoff/hpt_top.toml --release`` on the same
 build gave ``SIGNOFF PASS hpt_top: 29 passed``, the lock check included.
+
+.. image:: pictures/hpt_top.png
+   :alt: Routed hpt_top, cells coloured by unit
+
+Release 1.0 (``make doc-picture``). Ingress green, slices 0 to 3 yellow,
+cyan, magenta and red, merge dark green, registers purple, BIST blue. The
+hatched quarter is the notch.
 
 Hand-off contents
 ~~~~~~~~~~~~~~~~~

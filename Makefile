@@ -625,12 +625,14 @@ check-scan-capture-fault: $(filter $(CHECKS)/placed.v $(CHECKS)/final.v,$(SCAN_C
 # ---------------------------------------------------------------------------
 # Continuous integration
 # make ci runs the steps below in order and stops at the first that fails.
-# Each step prints its time. Coverage is in CI_SIGNOFF_ONLY since the RTL
-# freeze.
+# Each step prints its time. The derivative is the level in work, so its
+# bench runs with coverage and mutants. Releases 1.0, 1.1 and 1.3 run their
+# benches, and their coverage and mutants, like release 1.2's bench (release
+# 1.1's sources at 1.0 ns), run in make signoff.
 
 .PHONY: ci ci-release ci-placed ci-signoff ci-signoffs ci-eco1 ci-checks ci-checks-fault ci-equivalence ci-equivalence-fault ci-early
 
-CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench
 CI_FUNC_SDC ?= $(LEVEL_SDC).func.sdc
 CI_SDC_FILES ?= $(sort $(wildcard $(LEVEL_SDC).*.sdc))
 CI_FAULT := $(BUILD)/ci_fault
@@ -650,13 +652,14 @@ ci:
 	$(call ci_step,eco1-src)
 	$(call ci_step,eco2-src)
 	$(call ci_step,two-slice-src)
-	@$(MAKE) --no-print-directory -j7 --output-sync=target ci-signoffs ci-release ci-1g-signoff ci-1g ci-eco2-steps ci-2s-signoff ci-2s
+	@$(MAKE) --no-print-directory -j6 --output-sync=target ci-signoffs ci-release ci-1g ci-eco2-steps ci-2s-signoff ci-2s
 	@echo "ci: all steps passed"
 
 # Every level's bench build is one long compile, and the layouts take a few
-# minutes each, so all of them run side by side. The bench runs take
-# CI_SIGNOFF_CORES threads each.
-CI_SIGNOFF_CORES ?= 3
+# minutes each, so all of them run side by side. Each sign-off run takes the
+# command's own thread count unless CI_SIGNOFF_CORES gives one: at 3 threads
+# release 1.0's mutants took 1,810 s, where they took 601 s with the default.
+CI_SIGNOFF_CORES ?=
 
 # release 1.0's layout checks
 ci-release:
@@ -686,7 +689,7 @@ ci-placed:
 # sign-off runs
 # $(call ci_signoff,OPTIONS,LOG,VERDICTS[,CONFIG]) passes only on one of
 # VERDICTS (as PARTIAL|OPEN) on the last line, with exit 0.
-ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) -j $(CI_SIGNOFF_CORES) $(1) > $(2) 2>&1; status=$$?; \
+ci_signoff = @mkdir -p $(BUILD); signoff run $(or $(4),signoff/hpt_top.toml) $(if $(CI_SIGNOFF_CORES),-j $(CI_SIGNOFF_CORES)) $(1) > $(2) 2>&1; status=$$?; \
   cat $(2); verdict=$$(tail -1 $(2) | grep -oE '^SIGNOFF [A-Z]+'); \
   echo "$$status $$verdict" | grep -qxE '0 SIGNOFF ($(3))' || \
     { echo "ci: $${verdict:-no verdict} with exit $$status, not SIGNOFF $(3)"; exit 1; }
@@ -1359,10 +1362,10 @@ two-slice-%: $(TWO_SRC)/patched
 
 two-slice: two-slice-final
 
-# CI: the derivative's RTL and bench with its mutants, and its flow through
-# placement with the placed checks, its early sign-off and the equivalence of
-# the placed netlist
-CI_2S_ONLY ?= lock,design,bench,mutants
+# CI: the derivative's RTL and bench with coverage and mutants, and its flow
+# through placement with the placed checks, its early sign-off and the
+# equivalence of the placed netlist
+CI_2S_ONLY ?= lock,design,bench,coverage,mutants
 
 ci-2s-signoff: $(TWO_SRC)/patched
 	$(call ci_signoff,--only $(CI_2S_ONLY) --out $(BUILD)/signoff-ci-2s,$(BUILD)/signoff-ci-2s.txt,PARTIAL|OPEN,signoff/hpt_top_2s.toml)

@@ -29,7 +29,7 @@ def cell_sizes():
 
 def main(netlist):
     sizes = cell_sizes()
-    instance = re.compile(r"^\s+(\S+)\s+\\?(\S+)\s+\($")
+    instance = re.compile(r"^\s+(\S+)\s+\\?(\S+)\s+\(")
     totals = {}
     with open(netlist) as text:
         for line in text:

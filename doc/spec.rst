@@ -894,5 +894,11 @@ Testbench at two slices
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the full link rate the workload drops records by design, so the checks
-that assumed otherwise follow this specification at the two-slice ratio,
-and the changed checks are listed below.
+that assumed otherwise must follow this specification at the two-slice
+ratio. They are the workload's queue-drop check and the exact report match
+that it allows, the freeze runs' drain bounds, and the directed tests that
+send records at the link's rate and expect no queue drops (review finding
+D1). The bench patch that makes these changes is not committed yet, since
+its build took too long for CI (run 23), so ``two_slice/bench.patch`` still
+sets only the slice count, and the list of changed checks with their
+reasons is still open.

@@ -31,6 +31,11 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 16   ``87b193e``  all three levels   +51.4 ps ⁴ 0     +10.6 ps   13 edges ¹  0     7,563 um2  ``run15_grade_1g.rst``
 17   ``a938ec9``  ECO 2, sign-off    +51.4 ps   0     +10.6 ps   n/a ²       0     7,563 um2  ``run17_eco2.rst``
 18   ``f31b410``  all four levels    +51.4 ps ⁵ 0     +10.6 ps   n/a ²       0     7,563 um2  ``run17_eco2.rst``
+19   ``68ac589``  synthesis          n/a        n/a   n/a        n/a         n/a   3,768 um2  ``run19_two_slice.rst``
+20   ``68ac589``  detailed placement +94.4 ps   0     +5.1 ps    n/a         n/a   4,323 um2  ``run19_two_slice.rst``
+21   ``68ac589``  GDS                +71.3 ps   0     +10.7 ps   6 edges ¹   0     4,496 um2  ``run19_two_slice.rst``
+22   ``68ac589``  whole sign-off ⁶   +96.2 ps   0     +10.6 ps   6 edges ¹   0     4,496 um2  ``run19_two_slice.rst``
+23   ``37abfeb``  sign-off, stopped  +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run19_two_slice.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -78,3 +83,12 @@ last section of ``run15_grade_1g.rst``.
 Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.
+
+Runs 19 to 23 are the two-slice derivative ``hpt_top_2s``, in ``build/2s``
+on 8 threads. Their figures are the derivative's, at 1.111 ns. Runs 19 to
+21 used the working copy that became ``68ac589``.
+⁶ Run 22 ended ``SIGNOFF FAIL``: every layout and timing check passed, and
+the bench, gate-level, coverage, mutant, power, IR, goal and record checks
+failed on the four-slice bench. Run 23 is the layout of ``37abfeb``, signed
+off from the working copy of ``42d4c74`` until it was stopped in the bench
+build, after every layout and timing check had passed.

@@ -132,3 +132,51 @@ four-slice bench with the slice count changed (finding D1):
 The layout figures of run 22 are those of a sound first pass. Run 21's
 constraints bounded the ``ing_rst_n`` paths to 200 ps, which the next pass
 tightens to 130 ps, and the grid had no local straps (finding D4).
+
+Run 23: second pass, stopped in the bench build
+-----------------------------------------------
+
+The review's fixes and two findings of the own checks went into a second
+layout, built at commit ``37abfeb`` and signed off from the working copy
+of ``42d4c74`` (``make signoff-2s SIGNOFF_CORES=12``):
+
+* The ``ing_rst_n`` bounds are 130 ps. The fall reaches the two first flops
+  in 20.0 ps and 39.4 ps at SS.
+* Release 1.0's local straps (finding D4): one VSS mesh over slice 1's
+  row toward its pad, 19 M7 and 19 M6 straps, and the clock-tap straps.
+* The link reset synchronizer's first flop stays off the chains. On the
+  first layouts the scan swap had made it a scan flop on chain 0, so in
+  shift it took chain data, and the scan exit test with the pin high
+  failed on the final netlist at 3 of 8 phases. It now passes at all 8.
+  Chain 0 holds 775 flops and the chains 6,192.
+
+===================== ============ =========== ========== ======== ============= ==============
+Stage                 Setup, SS    Hold, SS    Hold, FF   Cells    Hold buffers  Clock buffers
+===================== ============ =========== ========== ======== ============= ==============
+clock tree            +27.0 ps     +27.7 ps    +9.9 ps    27,667   415           413
+global route          +59.3 ps     +38.1 ps    +11.7 ps   28,183   927           413
+detailed route, final +59.0 ps     +30.9 ps    +10.7 ps   28,183   927           413
+sign-off (extracted)  +59.0 ps     +29.4 ps    +9.4 ps    n/a      n/a           n/a
+===================== ============ =========== ========== ======== ============= ==============
+
+Global route left 25 edges over capacity after the platform's derating,
+none short of tracks, and detailed route ended with no violation. The
+sign-off run passed every check that it reached: lock, placement, grid,
+size, macros, structure, design, parasitics, electrical, slack (setup
++59.0 ps at SS and +90.1 ps at FF in ``func``, hold +29.4 ps at SS and
++9.4 ps at FF in both modes), corners, crossings and LVS. It was then
+stopped, because the bench build had not ended after 58 minutes. The bench
+patch of that working copy, which makes the bench follow the specification
+at two slices (finding D1), compiles to one C++ unit that the command
+builds at -O1 in well over the time that CI can give it, against about
+20 minutes for the four-slice bench. That patch was not committed, so the
+bench, gate-level, coverage, mutant, power, IR and goal checks stand as in
+run 22, and the derivative's power ratio r is not measured yet.
+
+The own checks that need no sign-off parasitics passed on this layout:
+``check-floorplan`` (51.5% over the L), ``check-reset-x``, ``check-scan``
+(8 chains of 773 to 775 flops), ``check-scan-capture`` (6,192 flops),
+``check-bist`` (clean, and the stuck bit in slice 1 found as
+``BIST_FAIL`` 0x10) and ``check-vt`` (SLVT 1.92% of 28,184 cells).
+``check-scan-exit`` passes with the pin high and keeps its miss with the
+pin low, on the RTL and the final netlist.

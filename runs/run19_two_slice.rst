@@ -173,6 +173,12 @@ builds at -O1 in well over the time that CI can give it, against about
 bench, gate-level, coverage, mutant, power, IR and goal checks stand as in
 run 22, and the derivative's power ratio r is not measured yet.
 
+.. image:: ../doc/pictures/hpt_top_2s.png
+   :alt: Run 23's routed hpt_top_2s, cells coloured by unit
+
+Run 23's layout (``make two-slice-doc-picture``), in the colours of the
+first placement's picture.
+
 The own checks that need no sign-off parasitics passed on this layout:
 ``check-floorplan`` (51.5% over the L), ``check-reset-x``, ``check-scan``
 (8 chains of 773 to 775 flops), ``check-scan-capture`` (6,192 flops),

@@ -204,7 +204,7 @@ $(BUILD)/placed.timing.txt: $(BUILD)/placed.odb flow/timing.tcl $(LEVEL_SDC).fun
 # crossbar under the inside corner
 # Tracks of the global route and routed wire in the band under the corner,
 # the crossbar's slack at SS with the sign-off run's parasitics, and its
-# nets against the local VDD mesh. The report reads the current build and
+# nets against the local supply meshes. The report reads the current build and
 # fails when a figure cannot be read. A shortage is printed as a finding.
 .PHONY: crossbar-report crossbar-report-fault
 
@@ -893,6 +893,10 @@ ir-map-one-bump: $(POWER)/virus.txt
 # The base layout is the final one with its supply wiring rebuilt by pdn.tcl
 # and bumps.tcl alone. The script refuses a rebuild that is not wholly part
 # of the final layout, and lists the shapes that the rebuild leaves out.
+# The rebuild runs in the flow's own tool, whose grid generator made the
+# final grid. On the derivative's outline OpenROAD's ends the north arm's
+# M8 straps 15 nm further east than the flow did, so its rebuild is refused.
+ir_base_tool = $(PLACE_ROUTE) -exit
 IR_DEF ?= $(LEVEL_DIR)/hpt_top.def
 IR_BASE := $(POWER)/base
 IR_PICTURES := doc/pictures
@@ -900,7 +904,7 @@ IR_PICTURES := doc/pictures
 $(IR_BASE)/hpt_top.def: $(IR_DEF) flow/ir_base_grid.tcl flow/power_setup.tcl flow/pdn.tcl flow/bumps.tcl
 	@mkdir -p $(@D)
 	@POWER_DEF=$(abspath $<) IR_BASE_DEF=$(abspath $@) IR_BASE_REMOVED=$(abspath $(@D)/removed.csv) \
-	  $(power_tool) flow/ir_base_grid.tcl > $@.log 2>&1 || { grep "^Base grid" $@.log; $(call power_log,$@.log); }
+	  $(ir_base_tool) flow/ir_base_grid.tcl > $@.log 2>&1 || { grep "^Base grid" $@.log; $(call power_log,$@.log); }
 	@grep "^Base grid" $@.log
 
 # The power table is that of the layout mapped, unless POWER_DEF names another.
@@ -948,7 +952,7 @@ ir-map-base-fault: $(IR_DEF)
 	@! cmp -s $< $(POWER)/base_fault/final.def || { echo "$@ FAIL: no M8 strap to take out"; exit 1; }
 	@if POWER_DEF=$(abspath $(POWER)/base_fault/final.def) IR_BASE_DEF=$(abspath $(POWER)/base_fault/hpt_top.def) \
 	  IR_BASE_REMOVED=$(abspath $(POWER)/base_fault/removed.csv) \
-	  $(power_tool) flow/ir_base_grid.tcl > $(POWER)/base_fault/log 2>&1; then \
+	  $(ir_base_tool) flow/ir_base_grid.tcl > $(POWER)/base_fault/log 2>&1; then \
 	  echo "$@ FAIL: the base grid was taken from a layout that lacks one of its straps"; exit 1; \
 	fi
 	@grep -m1 "^Base grid: .* not in the final layout" $(POWER)/base_fault/log || \
@@ -1344,13 +1348,19 @@ $(TWO_SRC)/patched: $(TWO)/stamps/src
 # and IR scripts, which run outside the flow.
 TWO_BUMPS = $(shell sed -n 's/^export \(BUMP_V[DS]*_ANCHOR\) *= *\(.*\)$$/\1="\2"/p' two_slice/config.mk)
 
+# The derivative's abstract covers M1 to M7 (VIEW_COVER), as ECO 2's does:
+# with shapes bloated by one spacing, a test top routed to rpt_tdata[1] and
+# rpt_tdata[36] left two M5 spacing markers at the abstract's edge. The
+# reset sweep reads the link reset synchronizer's cells by the names that
+# synthesis gives them, since here ECO 2 is synthesized.
 TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_SHIFTED_VSS="27.7 52.7" BIST_STUCK=1,1,77,40,1 RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(TWO_SRC)/tb \
   FLOW_CONFIG=two_slice/config.mk FLOW_SETTINGS="flow/config.mk two_slice/config.mk" \
   FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
   SIGNOFF_CONFIG=signoff/hpt_top_2s.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_2s SIGNOFF_LOG=$(BUILD)/signoff-2s \
   DOC_PICTURE=doc/pictures/hpt_top_2s.png DOC_PICTURE_PLACED=doc/pictures/hpt_top_2s_placed.png POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
-  OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault check-scan-exit check-scan-exit-fault"
+  OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault check-scan-exit check-scan-exit-fault" \
+  VIEW_COVER=1 SWEEP_CELL_NAMES=tests/reset_sweep/cells_synthesized.sv
 
 # The derivative's flow runs on 8 threads, which its results depend on.
 TWO_CORES := 8

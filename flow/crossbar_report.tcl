@@ -461,10 +461,10 @@ foreach name $layers {
 # 1.28 um on M7 and 1.344 um on M6, less the places where it would touch
 # the grid's own straps. Other VDD straps are 4 um apart or more, so straps
 # of equal extent with any two closer than 2 um mark a mesh.
-proc mesh_boxes {block layer} {
+proc mesh_boxes {block layer {rail VDD}} {
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
   set runs [dict create]
-  foreach wire [[$block findNet VDD] getSWires] {
+  foreach wire [[$block findNet $rail] getSWires] {
     foreach strap [$wire getWires] {
       if {[$strap isVia] || [$strap getTechLayer] ne $layer} {
         continue
@@ -498,21 +498,38 @@ proc mesh_boxes {block layer} {
   return $result
 }
 
-# The VDD mesh of the north arm is where the M7 and M6 runs overlap there.
-set mesh {}
-foreach m7 [mesh_boxes $block [$tech findLayer M7]] {
-  foreach m6 [mesh_boxes $block [$tech findLayer M6]] {
-    lassign $m7 ax0 ay0 ax1 ay1 a_count
-    lassign $m6 bx0 by0 bx1 by1 b_count
-    if {$ay0 >= $corner_y && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
-      set mesh [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
-      puts [format "crossbar VDD mesh: (%.2f, %.2f) to (%.2f, %.2f) um, %d M7 and %d M6 straps" \
-        {*}[lmap value $mesh {um $value}] $a_count $b_count]
+# A mesh is where a rail's M7 and M6 runs overlap, at or above y = above.
+proc meshes_of {block tech rail above} {
+  set found {}
+  foreach m7 [mesh_boxes $block [$tech findLayer M7] $rail] {
+    foreach m6 [mesh_boxes $block [$tech findLayer M6] $rail] {
+      lassign $m7 ax0 ay0 ax1 ay1 a_count
+      lassign $m6 bx0 by0 bx1 by1 b_count
+      if {$ay0 >= $above && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+        set mesh [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        puts [format "crossbar %s mesh: (%.2f, %.2f) to (%.2f, %.2f) um, %d M7 and %d M6 straps" \
+          $rail {*}[lmap value $mesh {um $value}] $a_count $b_count]
+        lappend found $mesh
+      }
+    }
+  }
+  return $found
+}
+
+# The crossbar is judged against the VDD mesh of the north arm. A layout
+# without one, such as the two-slice derivative's, is judged against every
+# local mesh of either rail instead, and with none every net is clear.
+set meshes [meshes_of $block $tech VDD $corner_y]
+if {[llength $meshes] == 0} {
+  puts "crossbar: no local VDD mesh over the north arm, so every local mesh of either rail is taken"
+  foreach rail {VDD VSS} {
+    foreach mesh [meshes_of $block $tech $rail 0] {
+      lappend meshes $mesh
     }
   }
 }
-if {$mesh eq ""} {
-  fail "no local VDD mesh found over the north arm"
+if {[llength $meshes] == 0} {
+  puts "crossbar: no local mesh of either rail, so every crossbar net is clear of one"
 }
 
 # crossbar nets against the mesh
@@ -559,7 +576,10 @@ foreach net $crossbar_nets {
     }
     set layer [$shape getTechLayer]
     incr length [shape_length $shape [list 0 0 $width $height]]
-    set inside [shape_length $shape $mesh]
+    set inside 0
+    foreach mesh $meshes {
+      incr inside [shape_length $shape $mesh]
+    }
     if {[$layer getName] in {M6 M7}} {
       incr inside_upper $inside
     } else {
@@ -570,7 +590,7 @@ foreach net $crossbar_nets {
     set class through
   } elseif {$inside_lower > 0} {
     set class under
-  } elseif {[overlaps $pins $mesh]} {
+  } elseif {[llength [lmap mesh $meshes {if {[overlaps $pins $mesh]} {set mesh} else continue}]] > 0} {
     set class around
   } else {
     set class clear

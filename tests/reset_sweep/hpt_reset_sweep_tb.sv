@@ -72,12 +72,22 @@ module hpt_reset_sweep_tb;
   end
 
   // cells of the netlist
-  // Every flop's register value is the complement of its QN.
-  wire meta_clk = block.\u_reset.u_ing_reset.meta$_DFF_PN0_ .CLK;
-  wire meta_q = ~block.\u_reset.u_ing_reset.meta$_DFF_PN0_ .QN;
-  wire held_clk = block.\u_reset.u_ing_reset.held$_DFF_PN0_ .CLK;
-  wire held_q = ~block.\u_reset.u_ing_reset.held$_DFF_PN0_ .QN;
-  wire sync_n = block.\u_reset.u_ing_reset._07_ .Y;
+  // The link reset synchronizer's cell names differ between netlists, so
+  // the make picks the file that reads them. Every flop's register value is
+  // the complement of its QN.
+  wire meta_clk;
+  wire meta_q;
+  wire held_clk;
+  wire held_q;
+  wire sync_n;
+
+  hpt_reset_sweep_cells cells (
+    .meta_clk(meta_clk),
+    .meta_q(meta_q),
+    .held_clk(held_clk),
+    .held_q(held_q),
+    .sync_n(sync_n)
+  );
 
   // synchronous-reset flops of the link domain and their reset values
   localparam int WATCHED = 5;

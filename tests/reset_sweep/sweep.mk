@@ -10,7 +10,9 @@
 SWEEP_GLS ?= $(GLS)
 SWEEP_CELLS ?= $(CHECKS)/cells/cells.f
 SWEEP_DIR ?= $(GLS)/sweep
-SWEEP_INPUTS = $(SWEEP_CELLS) $(SWEEP_GLS)/hpt_top_routed.v \
+# the link reset synchronizer's cells, by the names in the netlist
+SWEEP_CELL_NAMES ?= tests/reset_sweep/cells_patched.sv
+SWEEP_INPUTS = $(SWEEP_CELLS) $(SWEEP_GLS)/hpt_top_routed.v $(SWEEP_CELL_NAMES) \
   $(foreach corner,$(GLS_CORNERS),$(SWEEP_GLS)/hpt_top.$(corner).sdf)
 
 # release 1.2, whose synchronizer clears the link domain at any phase
@@ -18,6 +20,7 @@ SWEEP_FAULT_GLS ?= build/1g/gls
 SWEEP_FAULT_CELLS ?= build/1g/checks/cells/cells.f
 SWEEP_FAULT_LOG = $(GLS)/sweep_fault/check.log
 SWEEP_FAULT_RUN = SWEEP_GLS=$(SWEEP_FAULT_GLS) SWEEP_CELLS=$(SWEEP_FAULT_CELLS) SWEEP_DIR=$(GLS)/sweep_fault/run \
+  SWEEP_CELL_NAMES=tests/reset_sweep/cells_patched.sv \
   $(addprefix -o ,$(SWEEP_FAULT_CELLS) $(SWEEP_FAULT_GLS)/hpt_top_routed.v \
     $(foreach corner,$(GLS_CORNERS),$(SWEEP_FAULT_GLS)/hpt_top.$(corner).sdf))
 
@@ -36,7 +39,7 @@ check-reset-sweep: $$(SWEEP_INPUTS)
 	  --no-checks $(GLS_NO_CHECKS) > $(SWEEP_DIR)/sdf_edit.$(corner).txt 2>&1 || \
 	  { cat $(SWEEP_DIR)/sdf_edit.$(corner).txt; echo "$@ FAIL: the $(corner) SDF could not be edited"; exit 1; };)
 	@{ cat $(SWEEP_CELLS); printf '%s\n' $(MACRO_MODEL) $(SWEEP_GLS)/hpt_top_routed.v \
-	  tests/reset_sweep/hpt_reset_sweep_tb.sv; } > $(SWEEP_DIR)/sweep.f
+	  $(SWEEP_CELL_NAMES) tests/reset_sweep/hpt_reset_sweep_tb.sv; } > $(SWEEP_DIR)/sweep.f
 	@$(MAKE) --no-print-directory -j $(GLS_JOBS) -f $(firstword $(MAKEFILE_LIST)) SWEEP_DIR=$(SWEEP_DIR) \
 	  $(addprefix reset-sweep-corner-,$(GLS_CORNERS))
 	@failed=0; \

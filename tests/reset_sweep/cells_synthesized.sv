@@ -1,0 +1,18 @@
+// link reset synchronizer cells, as synthesis of ECO 2's RTL names them
+module hpt_reset_sweep_cells (
+  output wire meta_clk,
+  output wire meta_q,
+  output wire held_clk,
+  output wire held_q,
+  output wire sync_n
+);
+
+  // Every flop's register value is the complement of its QN. The output is
+  // the AO21 that forms held | (scan_mode & ing_rst_n).
+  assign meta_clk = hpt_reset_sweep_tb.block.\u_reset.u_ing_reset.meta$_DFF_P_ .CLK;
+  assign meta_q = ~hpt_reset_sweep_tb.block.\u_reset.u_ing_reset.meta$_DFF_P_ .QN;
+  assign held_clk = hpt_reset_sweep_tb.block.\u_reset.u_ing_reset.held$_DFF_PP0_ .CLK;
+  assign held_q = ~hpt_reset_sweep_tb.block.\u_reset.u_ing_reset.held$_DFF_PP0_ .QN;
+  assign sync_n = hpt_reset_sweep_tb.block.\u_reset.u_ing_reset._08_ .Y;
+
+endmodule

@@ -518,9 +518,11 @@ carries each fix.
      - Serious
      - The bench patch makes each such check follow the specification at
        two slices, and the plan lists every changed check with its reason
-       and states the drain and the freeze bounds.
-     - The sign-off bench at two slices (16 checks), with both throughput
-       figures at 495 or more, and the power virus step.
+       (*Testbench at two slices*) and states the drain and the freeze
+       bounds.
+     - Run 24: the sign-off bench at two slices passed all 16 runs, with
+       ``records_per_kcycle`` and ``capacity_per_kcycle`` both 500, and the
+       power virus step.
    * - D2
      - The design file planted the BIST fault in slice 2 (``+stuck=2,...``),
        and so did the own check's default, but the derivative has slices 0

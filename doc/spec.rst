@@ -773,8 +773,8 @@ every flop counted at its scan flop's area. At 52% of the L's area of
 which rounds up to release 1.0's step of 1.08 um as W = 174.96 um. So
 H = 87.48 um, each arm is 43.74 um tall, the L has 11,479 um2 in a bounding
 box of 15,305 um2, and the utilization at the floorplan is 51.4%. The core
-is the L inset by two rows (0.54 um). As before, the outline is fixed at
-RTL freeze from the synthesized scan netlist.
+is the L inset by two rows (0.54 um). As before, the outline was fixed at
+the RTL freeze from the synthesized scan netlist (*RTL freeze* below).
 
 .. code-block:: text
 
@@ -869,11 +869,32 @@ workload's sustained update phase already has both slices and the crossbar
 at their full rate, and the ingress pops at the link's full rate. The
 virus is therefore composed without the 9/8 scaling, from the window's
 power plus the merge and stream power of a report window, and each macro
-counts 2.0 mW (12 mW for six). The ratio r of window to virus power will be
-near 1. Until it is measured, the IR limit at the window's power stays at
-release 1.0's 2.28% (r = 0.952). It is then 3 / 1.25 x r %. The measured
-power, r and limit are set at the RTL freeze, and the drop figures on each
-rail are given by the first full pass.
+counts 2.0 mW (12 mW for six). Run 24 measured the window at 20.01 mW and
+the composed virus at 20.53 mW on the final netlist with the sign-off
+parasitics, so r = 0.975. The merge and stream add 0.52 mW to the virus,
+and the slices, crossbar, macros and the rest are the same in both. The IR
+limit at the window's power follows as 3 / 1.25 x r = 2.34%. The locked
+limit of 2.28%, taken from release 1.0's r, is the tighter of the two and
+stays in force.
+
+============================ ========== =========
+Group                        Window mW  Virus mW
+============================ ========== =========
+slices (17,304 cells)        5.642      5.642
+crossbar (90 cells)          0.052      0.052
+merge and stream (1,051)     0.009      0.530
+macros (6)                   12.000     12.000
+rest                         2.304      2.304
+total                        20.007     20.529
+============================ ========== =========
+
+In run 24, on run 23's layout, the sign-off ``ir`` check reads 1.05% on
+VDD and 1.39% on VSS against 2.28%, at its own power of 50.15 mW, in which
+the six macros count 42.1 mW. The project's map at 1.25 times
+the composed virus reads 0.84% on VDD and 1.27% on VSS, with no tile over
+the 2.7% hot-spot threshold. The one local mesh that the hot-spot rule
+adds is the VSS mesh over slice 1's macros, from (121.3, 0.6) to
+(174.4, 35.7) um.
 
 Build and check time
 ~~~~~~~~~~~~~~~~~~~~
@@ -890,15 +911,127 @@ ECO 2, and the derivative. Run 18 took 3 hours 28 minutes for the four
 levels one after another, and the longest chain is about half of that, so
 the five levels should fit in well under four hours.
 
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL froze after run 24, its first sign-off run with the
+bench at two slices, in which every check of the sign-off command passed
+and only the pending rows failed. The first full pass called for no RTL
+change, so the RTL is release 1.3's with ``two_slice/rtl.patch``, which sets
+``SLICES = 2``, and the bench patch is ``two_slice/bench.patch`` as of
+commit ``ae26346``. After the freeze both change only for a reason from a
+report, a review or a failing test.
+
+================================ =============================================
+Item                             At the freeze
+================================ =============================================
+W, H                             174.96 um, 87.48 um
+bounding box (``die_area_um2``)  15,306 um2
+L area                           11,479 um2
+utilization over the L           51.4% at the floorplan, 51.5% placed (run 23)
+window power                     20.01 mW (run 24)
+composed virus power             20.53 mW (run 24)
+r                                0.975, so 3 / 1.25 x r = 2.34% (locked 2.28%)
+================================ =============================================
+
+``two_slice/config.mk`` now gives the outline as ``DIE_AREA`` and
+``CORE_AREA``, in place of the figure that ``flow/outline.tcl`` derived.
+A clean build with the frozen outline gave a final DEF identical, byte for
+byte, to run 23's, so run 23's layout and run 24's figures stand for the
+frozen design.
+
 Testbench at two slices
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the full link rate the workload drops records by design, so the checks
 that assumed otherwise must follow this specification at the two-slice
-ratio. They are the workload's queue-drop check and the exact report match
-that it allows, the freeze runs' drain bounds, and the directed tests that
-send records at the link's rate and expect no queue drops (review finding
-D1). The bench patch that makes these changes is not committed yet, since
-its build took too long for CI (run 23), so ``two_slice/bench.patch`` still
-sets only the slice count, and the list of changed checks with their
-reasons is still open.
+ratio (review finding D1). ``two_slice/bench.patch`` makes those changes to
+a copy of the released bench and reference model, after the ECO patches,
+and sets ``SLICES = 2``. Every other check is unchanged.
+
+The bench now predicts each record's admission from the cycle in which it
+is decoded. It follows each beat through the FIFO (written at the
+``ing_clk`` edge after the one that took it, popped at the third
+``core_clk`` edge after that and decoded at the next) and keeps each
+slice's records in flight. A record is a queue drop when its slice already
+holds eight that have not finished. A slice starts an update four cycles
+after the last one, and a record that finds its slice idle finishes 12
+cycles after its decode. Where a decode is known only to within a range,
+for example behind a register read that can wait at the FIFO's head or
+with a clock lead on a timed netlist, a decision stands only if it holds
+over the whole range. A record that stays undecided is applied to the
+model as counted until the next report, and the statistics are held to
+ranges until then. The report settles it: a page sent once in the epoch
+was counted if the report lists it and dropped if not, and where the
+report does not follow from that, each unlisted record and then each pair
+of them is tried as counted. A report that no such choice explains fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - At two slices
+     - Reason
+   * - Workload, queue drops
+     - The check "no queue drops with the link below the slices' rate" is
+       left out, and queue drops must equal the admission model's count.
+     - The link offers 889 records per 1,000 cycles and the slices take
+       500.
+   * - Workload, exact report
+     - Each epoch's report must equal the model's over a run of logged
+       records as long as the counted records and queue drops together,
+       with the admission model choosing the drops.
+     - The four-slice bench matched only epochs without queue drops, and
+       at two slices every epoch has some.
+   * - ``records_per_kcycle`` and ``capacity_per_kcycle``
+     - Taken from two reads of ``STAT_RECORDS`` inside each measured
+       epoch, 200 cycles after it starts and 200 before it ends, over the
+       cycles between their decodes.
+     - An epoch's own count also holds the 16 records that fill the slice
+       queues, which its ``EPOCH_LEN`` cycles do not account for, so the
+       epoch count would read about 508 for the slices' 500.
+   * - Freeze runs, drain D
+     - 29 to 32 cycles, where the four-slice bench has 14 or 15.
+     - Each slice holds eight records at the epoch end and applies one
+       every four cycles (*Rates and the freeze*).
+   * - Hot page among distinct pages
+     - Count plus hold drops plus the hot page's queue drops must be 60.
+     - The distinct pages fill the slice queues, so some of the hot page's
+       records meet a full queue.
+   * - Resets in traffic
+     - Each record is counted, lost with the FIFO or a queue drop, and a
+       queue drop must not be reported. A record that cannot be told from
+       a queue drop fails the run.
+     - As for the workload.
+   * - Tests that need every page monitored (fill, report length)
+     - Pages that met a full queue are sent again at the slices' pace.
+     - The test's purpose needs the pages monitored, not the drops.
+   * - Runs on a timed netlist (clock lead)
+     - Records of a full-rate burst that a test checks wait until their
+       slice has room for certain.
+     - With a clock lead the FIFO's crossing can move a decode by one
+       cycle, so a drop at the boundary cannot be predicted.
+   * - Slice drops
+     - The second slice is the one ``SLICES``/2 after the first.
+     - The four-slice bench used slice first + 2, which is the same slice
+       at two slices.
+   * - ``bist_fault``
+     - Fails when ``+stuck`` names a slice that the block does not have.
+     - The macro model would plant nothing there (review finding D2).
+   * - Reference model, way choice
+     - The victim's way is freed before the new page takes a way.
+     - *Counting* in the interface and the RTL free it first. The released
+       model picks the way first, so a new page whose victim sits in its
+       own set is put in the other way. The released seeds never reach
+       that case at four slices, and the derivative's workload does.
+
+The released bench and model stay as they are, so releases 1.0 to 1.3 are
+still checked by a model with the way-choice fault. Their sign-off runs
+pass because no released run reaches that case, and this is listed as an
+open item. Two weaknesses follow from the admission model. On a timed
+netlist the paced bursts never put a record at the edge of a full queue,
+so the exact queue-drop boundary is checked on the RTL and the netlist
+without delays only. An undecided record is decided by the report, not by the model, so for
+such a record the bench checks that the report and the statistics agree,
+and not in which cycle the drop should have fallen.

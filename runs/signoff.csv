@@ -65,6 +65,30 @@ hpt_top_1g_eco2,setup_slack_ns,0.051395
 hpt_top_1g_eco2,synth_cells,43967
 hpt_top_1g_eco2,timed_endpoints,43597
 hpt_top_1g_eco2,wire_length_um,330167
+hpt_top_2s,bench_capacity_per_kcycle,500
+hpt_top_2s,bench_cycles,11078
+hpt_top_2s,bench_freeze_cycles_16,70
+hpt_top_2s,bench_freeze_cycles_64,165
+hpt_top_2s,bench_freeze_drops_16,60
+hpt_top_2s,bench_freeze_drops_64,145
+hpt_top_2s,bench_records_per_kcycle,500
+hpt_top_2s,bench_records_per_kcycle_16,499
+hpt_top_2s,bench_records_per_kcycle_64,499
+hpt_top_2s,bench_update_end_ns,4716
+hpt_top_2s,bench_update_start_ns,2448
+hpt_top_2s,cell_area_um2,4482.93
+hpt_top_2s,core_area_um2,15023.2
+hpt_top_2s,die_area_um2,15305.5
+hpt_top_2s,excepted_endpoints,425
+hpt_top_2s,exceptions,16
+hpt_top_2s,hold_slack_ns,0.009357
+hpt_top_2s,max_delays_ns,2.241
+hpt_top_2s,period_ns,1.111
+hpt_top_2s,power_mw,50.154
+hpt_top_2s,setup_slack_ns,0.058961
+hpt_top_2s,synth_cells,25793
+hpt_top_2s,timed_endpoints,26633
+hpt_top_2s,wire_length_um,184200
 hpt_top_eco1,bench_capacity_per_kcycle,1000
 hpt_top_eco1,bench_cycles,10987
 hpt_top_eco1,bench_freeze_cycles_16,53

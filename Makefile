@@ -44,8 +44,11 @@ ECO1_NETLIST := $(ECO1)/synth/hpt_top.synth.v
 ECO1_EDITS := $(ECO1)/edits.json
 
 # The netlist comes from our own synthesis step, so the flow is told that
-# its synthesis results are up to date.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# its synthesis results are up to date. The flow's make takes one step at a
+# time (-j1), here and in the ECOs: given several goals under make
+# signoff's -j3, it started the final report before the fill step had
+# written its database, and ECO 1 and ECO 2 stopped (ORD-0007).
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) $(FLOW_ARGS) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -1104,7 +1107,7 @@ $(ECO1_EDITS): $(ECO1_NETLIST) $(NETLIST) $(RELEASE_NETLIST) eco/cones.py
 # the ECO on the routed release 1.0 database, then fill, DEF and GDS
 ECO1_WORK := $(CURDIR)/$(ECO1)/flow
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/hpt_top/base
-ECO1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO1_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -1242,7 +1245,7 @@ $(ECO2_NETLIST): $(ECO2)/stamps/synth $(ECO2_SRC)/patched
 # the rewiring on the grade's routed database, then DEF and GDS
 ECO2_WORK := $(CURDIR)/$(ECO2)/flow
 ECO2_RESULTS := $(ECO2_WORK)/results/asap7/hpt_top/base
-ECO2_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO2_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/config.mk WORK_HOME=$(ECO2_WORK) DESIGN_DIR=$(CURDIR)/flow \
   NUM_CORES=$(GRADE_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -1375,10 +1378,23 @@ two-slice: two-slice-final
 # CI: the derivative's RTL and bench with coverage and mutants, and its flow
 # through placement with the placed checks, its early sign-off and the
 # equivalence of the placed netlist
-CI_2S_ONLY ?= lock,design,bench,coverage,mutants
+# Coverage and mutants build benches of their own, and in one run they
+# waited for the bench (run 24: bench done at 1,890 s, mutants at 3,410 s),
+# so they run in a second sign-off run beside it.
+CI_2S_ONLY ?= lock,design,bench
+CI_2S_TESTS ?= coverage,mutants
+
+.PHONY: ci-2s-bench ci-2s-tests
 
 ci-2s-signoff: $(TWO_SRC)/patched
+	@$(MAKE) --no-print-directory -j2 ci-2s-bench ci-2s-tests
+	@echo "ci: the derivative's bench, coverage and mutants passed"
+
+ci-2s-bench:
 	$(call ci_signoff,--only $(CI_2S_ONLY) --out $(BUILD)/signoff-ci-2s,$(BUILD)/signoff-ci-2s.txt,PARTIAL|OPEN,signoff/hpt_top_2s.toml)
+
+ci-2s-tests:
+	$(call ci_signoff,--only $(CI_2S_TESTS) --out $(BUILD)/signoff-ci-2s-tests,$(BUILD)/signoff-ci-2s-tests.txt,PARTIAL|OPEN,signoff/hpt_top_2s.toml)
 
 ci-2s: $(TWO_SRC)/patched
 	@$(MAKE) --no-print-directory $(TWO_LEVEL) ci-placed
@@ -1494,8 +1510,11 @@ signoff-chain-1g:
 signoff-chain-2s:
 	@echo "== hpt_top_2s (two-slice derivative)"; $(MAKE) --no-print-directory signoff-2s
 
+# ECO 1's layout is built before the chains start, since the grade's frozen
+# check starts from its final DEF and the grade runs in another chain.
 signoff:
 	@$(MAKE) --no-print-directory eco1-src eco2-src two-slice-src
+	@$(MAKE) --no-print-directory eco1
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-chain-1.0 signoff-chain-1g signoff-chain-2s || failed=1; \
 	echo "== release 1.0 to 1.3 layouts"; $(MAKE) --no-print-directory check-release-defs || failed=1; \

@@ -85,8 +85,8 @@ Serious findings
        composes the stated virus per instance and the IR limit is
        tightened to 2.4 r % once the ratio r of window to virus power is
        measured.
-     - Not yet covered: the power composition and IR map come with the
-       first routed layout.
+     - ``make power-virus`` and the IR map at 1.25 times the composed
+       virus, from run 05 on. Run 07 measured r = 0.952.
    * - R8
      - Each arm is about 58 um tall, so three 33.6 um macros cannot
        stack, and the south arm was asked to hold three slices, the merge
@@ -125,7 +125,7 @@ Minor findings
      - The hot-spot threshold applied the 1.25 factor twice.
      - A hot spot is a tile whose drop at 1.25 times the composed virus
        exceeds 2.7%.
-     - Not yet covered: the IR map comes with the first routed layout.
+     - ``make ir-hot-spots`` on the base and final grids, from run 05 on.
    * - R12
      - The slice-count rule could pick three slices while the goals assume
        four, and a 2-bit fold spreads badly over three.
@@ -136,7 +136,8 @@ Minor findings
      - The kit's scan flop keeps its D checks in shift, so the FIFO
        pointers and read word are same-clock paths between the two trees.
      - The flow repairs their hold, with no exception.
-     - Not yet covered: hold in ``shift`` is judged on the routed layout.
+     - The sign-off ``slack`` check in ``shift`` at SS and FF on each
+       routed layout, from run 04 on.
    * - R14
      - The kit's model of the macro is single-port and ORs its writes.
      - The project has its own 1R1W model with the Liberty's pins.

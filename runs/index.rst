@@ -8,7 +8,8 @@ touch the register files rest on their typical-only Liberty and are
 estimates. ``runs/signoff.csv`` holds the figures of run 08, which the
 sign-off ``record`` check compares later runs against, those of run 11
 for the ECO level ``hpt_top_eco1``, those of run 15 for the grade
-``hpt_top_1g``, and those of run 17 for ECO 2, ``hpt_top_1g_eco2``.
+``hpt_top_1g``, those of run 17 for ECO 2, ``hpt_top_1g_eco2``, and
+those of run 24 for the two-slice derivative ``hpt_top_2s``.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC   Cell area  Record
@@ -36,6 +37,9 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 21   ``68ac589``  GDS                +71.3 ps   0     +10.7 ps   6 edges ¹   0     4,496 um2  ``run19_two_slice.rst``
 22   ``68ac589``  whole sign-off ⁶   +96.2 ps   0     +10.6 ps   6 edges ¹   0     4,496 um2  ``run19_two_slice.rst``
 23   ``37abfeb``  sign-off, stopped  +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run19_two_slice.rst``
+24   ``ae26346``  whole sign-off ⁷   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
+25   ``a37ae9b``  whole sign-off ⁷   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
+26   ``ae26346``  all five levels ⁸  +97.3 ps   0     +9.7 ps    n/a         0     7,471 um2  ``run24_two_slice_freeze.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -84,7 +88,7 @@ Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.
 
-Runs 19 to 23 are the two-slice derivative ``hpt_top_2s``, in ``build/2s``
+Runs 19 to 25 are the two-slice derivative ``hpt_top_2s``, in ``build/2s``
 on 8 threads. Their figures are the derivative's, at 1.111 ns. Runs 19 to
 21 used the working copy that became ``68ac589``.
 ⁶ Run 22 ended ``SIGNOFF FAIL``: every layout and timing check passed, and
@@ -92,3 +96,13 @@ the bench, gate-level, coverage, mutant, power, IR, goal and record checks
 failed on the four-slice bench. Run 23 is the layout of ``37abfeb``, signed
 off from the working copy of ``42d4c74`` until it was stopped in the bench
 build, after every layout and timing check had passed.
+⁷ Run 24 signed off run 23's layout with the bench at two slices at
+``ae26346``. Every check of the command passed, and the verdict was
+``SIGNOFF FAIL`` only on the pending rows that nothing failed under any
+more. Its figures are the first in ``runs/signoff.csv`` for the level.
+Run 25 signed off the frozen derivative at ``a37ae9b`` with ``SIGNOFF
+PASS``, on a rebuild that gave run 23's final DEF byte for byte.
+⁸ Release 1.0's figures. Run 26 is the first ``make signoff`` with three
+chains, on a clean checkout of ``ae26346``. Release 1.0 passed, ECO 1 and
+ECO 2 stopped in their final step, and the grade's frozen check found no
+ECO 1 DEF.

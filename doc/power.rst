@@ -399,6 +399,36 @@ final grid, are listed by ``make grade-ir-hot-spots``. The worst is slice
 0.906% after it. The top level's share of the 3% at 1 GHz is given in the
 integration notes (*The 1 GHz grade*).
 
+Two-slice derivative
+--------------------
+
+The derivative ``hpt_top_2s`` keeps this grid and its rule for local
+fixes on its own L (W 174.96 um), with VDD pads at (9.7 + 50i, 9.7 + 50j)
+um and VSS pads 18 um up and right of them: 6 VDD pads (4 over the south
+arm, 2 over the north) and 5 VSS pads (3 and 2). The rule adds one VSS
+mesh, over slice 1's macros from (121.3, 0.6) to (174.4, 35.7) um, 19 M7
+and 19 M6 straps toward its pad, and M5 straps at each macro's clock tap.
+The north arm gets no local mesh.
+
+Its window power is 20.01 mW and the composed virus 20.53 mW (run 24), so
+r = 0.975. At two slices the window already has both slices at full rate,
+and only the merge and stream of a report window are added. In run 25 the
+map at 1.25 times the virus reads 0.84% on VDD and 1.27% on VSS on the
+final grid and 1.46% and 1.57% on the base grid, with no tile over 2.7% in
+either map. The three worst tiles of each rail before the fixes are:
+
+====================== ============================ ========== ========= ========== =========
+Tile (um)              Nearest macro                VDD before VDD after VSS before VSS after
+====================== ============================ ========== ========= ========== =========
+(10, 30) to (20, 40)   slice 0 entry table          1.463%     0.499%    1.538%     1.267%
+(150, 30) to (160, 40) slice 1 entry table          1.380%     0.562%    1.565%     0.582%
+(160, 30) to (170, 40) slice 1 bucket table         1.203%     0.530%    1.427%     0.588%
+====================== ============================ ========== ========= ========== =========
+
+The sign-off ``ir`` check reads 1.05% on VDD and 1.39% on VSS against the
+locked 2.28%, at its own 50.15 mW. ``make two-slice-ir-map-final`` and the
+other targets below run on the derivative with its bump anchors.
+
 Commands
 --------
 

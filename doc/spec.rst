@@ -920,7 +920,9 @@ and only the pending rows failed. The first full pass called for no RTL
 change, so the RTL is release 1.3's with ``two_slice/rtl.patch``, which sets
 ``SLICES = 2``, and the bench patch is ``two_slice/bench.patch`` as of
 commit ``ae26346``. After the freeze both change only for a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The one change since is the bench's
+``unlink_order`` test (commits ``4a16671`` and ``ee43bd4``), for the mutant
+that run 24's report left alive.
 
 ================================ =============================================
 Item                             At the freeze
@@ -947,7 +949,8 @@ At the full link rate the workload drops records by design, so the checks
 that assumed otherwise must follow this specification at the two-slice
 ratio (review finding D1). ``two_slice/bench.patch`` makes those changes to
 a copy of the released bench and reference model, after the ECO patches,
-and sets ``SLICES = 2``. Every other check is unchanged.
+and sets ``SLICES = 2``. Every other check is unchanged, and one test was
+added after the freeze for a surviving mutant.
 
 The bench now predicts each record's admission from the cycle in which it
 is decoded. It follows each beat through the FIFO (written at the
@@ -1019,6 +1022,18 @@ of them is tried as counted. A report that no such choice explains fails.
    * - ``bist_fault``
      - Fails when ``+stuck`` names a slice that the block does not have.
      - The macro model would plant nothing there (review finding D2).
+   * - ``unlink_order`` (added to the seed-11 run)
+     - In each slice, a hit on an entry that has a previous neighbour,
+       followed four cycles behind by a hit whose second entry read is the
+       moved entry's next neighbour, then a hit on that neighbour, and the
+       report compared with the model.
+     - The mutant check at two slices left ``unlink_swap`` of slice 1
+       stuck at 0 alive (run 24). The engine then writes a wrong prev link
+       into the neighbour, and the later hit unlinks it through that link,
+       so the walk loses or misplaces a page. The moved entry needs a
+       previous neighbour, or the correct prev link is empty and the
+       mutant writes the same value. The bench has its twelve runs, so the
+       test joins an existing one.
    * - Reference model, way choice
      - The victim's way is freed before the new page takes a way.
      - *Counting* in the interface and the RTL free it first. The released

@@ -40,6 +40,9 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 24   ``ae26346``  whole sign-off ⁷   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
 25   ``a37ae9b``  whole sign-off ⁷   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
 26   ``ae26346``  all five levels ⁸  +97.3 ps   0     +9.7 ps    n/a         0     7,471 um2  ``run24_two_slice_freeze.rst``
+27   ``6cb2443``  all five levels ⁸  +97.3 ps   0     +9.7 ps    n/a         0     7,471 um2  ``run24_two_slice_freeze.rst``
+28   ``4a16671``  bench, mutants ⁹   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
+29   ``ee43bd4``  bench, mutants ⁹   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -88,7 +91,7 @@ Runs 08 and 09 are the same layout with the bench of commit ``c3ff68a``
 (the planted-cell BIST run), and their records are the last sections of
 ``run07_reset_freeze.rst``.
 
-Runs 19 to 25 are the two-slice derivative ``hpt_top_2s``, in ``build/2s``
+Runs 19 to 25, 28 and 29 are the two-slice derivative ``hpt_top_2s``, in ``build/2s``
 on 8 threads. Their figures are the derivative's, at 1.111 ns. Runs 19 to
 21 used the working copy that became ``68ac589``.
 ⁶ Run 22 ended ``SIGNOFF FAIL``: every layout and timing check passed, and
@@ -105,4 +108,10 @@ PASS``, on a rebuild that gave run 23's final DEF byte for byte.
 ⁸ Release 1.0's figures. Run 26 is the first ``make signoff`` with three
 chains, on a clean checkout of ``ae26346``. Release 1.0 passed, ECO 1 and
 ECO 2 stopped in their final step, and the grade's frozen check found no
-ECO 1 DEF.
+ECO 1 DEF. Run 27 is ``make signoff`` on a clean checkout of ``6cb2443``,
+with ``SIGNOFF PASS`` at releases 1.0, 1.1, 1.2 and the derivative and
+the release DEFs as recorded. ECO 2's sign-off run had not ended when its
+record was written.
+⁹ The derivative's figures (run 25's layout). Run 28 ran the bench,
+gate-level, coverage and mutant checks, and run 29 the bench and mutant
+checks, after the bench's ``unlink_order`` test was added and changed.

@@ -216,13 +216,80 @@ Run 27: make signoff after the fixes
 ------------------------------------
 
 Run 27 is ``make signoff`` on a clean checkout of ``6cb2443`` beside the
-locked limits, started while run 25 was ending.
+locked limits, started while run 25 was ending, with CI and run 28 on the
+same machine for part of it.
+
+================================= ==============================================================
+Level                             Run 27
+================================= ==============================================================
+``hpt_top`` (release 1.0)         ``SIGNOFF PASS hpt_top: 29 passed``, every own check passed
+``hpt_top_1g`` (release 1.2)      ``SIGNOFF PASS hpt_top_1g: 30 passed``, with the frozen check
+                                  on ECO 1's DEF
+``hpt_top_2s`` (derivative)       ``SIGNOFF PASS hpt_top_2s: 29 passed``, every own check passed
+                                  but the scan exit test's listed miss
+``hpt_top_eco1`` (release 1.1)    ``SIGNOFF PASS hpt_top_eco1: 30 passed``, every own check passed
+``hpt_top_1g_eco2`` (release 1.3) still in its sign-off run when this record was written, with
+                                  26 checks passed (``frozen``, ``bench``, ``power`` among them)
+                                  and none failed
+release 1.0 to 1.3 final DEFs     ``check-release-defs`` run by hand on the build: all four as
+                                  recorded
+================================= ==============================================================
+
+The figures of each level match those recorded in ``runs/signoff.csv``,
+which each level's ``record`` check compares.
+
+Run 28: the bench with ``unlink_order``
+---------------------------------------
+
+Run 28 is ``signoff run signoff/hpt_top_2s.toml --only
+lock,design,bench,gatesim,coverage,mutants -j 8`` at commit ``4a16671``, on
+run 25's build, after the bench gained the ``unlink_order`` test for
+survivor 19 (see *Testbench at two slices* in the specification). The test
+was first run outside the command on the RTL with the mutant planted by
+hand in slice 1: it failed there (``report differs from the model (unlink
+order in slice 1)``, page ``e72359d`` at count 2 where the model has 1)
+and passed on the frozen RTL, for every seed tried. The bench as it stood
+already failed the planted mutant too, 9 of 12 runs, with and without the
+RTL's assertions, so why the command's mutant check found it alive is not
+known.
+
+In run 28 the bench passed all 16 runs and coverage passed, but the
+mutant check still counted survivor 19 alive (27 of 30, 18 of 20 in
+control logic). Its note places the mutant "in the logic of
+g_slice[1].u_slice.engine_entry_wdata": the command's mutant acts on the
+write data alone, while the write's address and mask still follow the
+swap. The swapped write then clears the neighbour's prev link instead of
+setting it, and in the test's case the moved entry was its bucket's head,
+whose prev link is empty anyway, so the mutant wrote the right value. The
+hand-planted mutant had changed the address and mask as well.
+
+Gate-level runs passed on both netlists (24 of 24), and the figures
+matched run 24's. The run took 3,822 s beside run 27.
+
+Run 29: ``unlink_order`` with a previous neighbour
+---------------------------------------------------
+
+A fifth page now sits ahead of the moved entry in its bucket (commit
+``ee43bd4``). Planted as the command draws it (write data only, slice 1),
+the mutant fails the test for seeds 11, 1, 2 and 3 with "slices ran out
+of offers", and the seed-11 run passes on the frozen RTL, both run outside
+the command. The bench before this change passes the same planted mutant.
+Run 29 is the command's ``lock,design,bench`` and ``mutants`` at
+``ee43bd4``, in two runs side by side.
+
+The bench passed all 16 runs (1,267 s), but the mutant check still
+counted survivor 19 alive, 27 of 30 and 18 of 20 as before. Both forms of
+the mutant that we planted in the RTL fail the new test in the simulator,
+so the command's mutant must differ from them in a way that we have not
+found, and a test that it sees is still to be written.
 
 Not run or not closed
 ---------------------
 
-* Survivor 19 has no better test yet.
 * ``check-scan-exit`` with the pin low keeps its listed miss.
 * The released bench's reference model picks the way before it frees the
   victim's way. The derivative's patch corrects its copy, and the released
   levels keep theirs.
+* Survivor 19 still survives the command's mutant check with
+  ``unlink_order`` in the bench, although the test fails both forms of the
+  mutant planted by hand in the RTL. Why was not found.

@@ -109,9 +109,9 @@ PASS``, on a rebuild that gave run 23's final DEF byte for byte.
 chains, on a clean checkout of ``ae26346``. Release 1.0 passed, ECO 1 and
 ECO 2 stopped in their final step, and the grade's frozen check found no
 ECO 1 DEF. Run 27 is ``make signoff`` on a clean checkout of ``6cb2443``,
-with ``SIGNOFF PASS`` at releases 1.0, 1.1, 1.2 and the derivative and
-the release DEFs as recorded. ECO 2's sign-off run had not ended when its
-record was written.
+with ``SIGNOFF PASS`` at all five levels, every own check passing but the
+derivative's listed scan exit miss, and the release DEFs as recorded, in
+11,400 s.
 ⁹ The derivative's figures (run 25's layout). Run 28 ran the bench,
 gate-level, coverage and mutant checks, and run 29 the bench and mutant
 checks, after the bench's ``unlink_order`` test was added and changed.

@@ -228,15 +228,16 @@ Level                             Run 27
 ``hpt_top_2s`` (derivative)       ``SIGNOFF PASS hpt_top_2s: 29 passed``, every own check passed
                                   but the scan exit test's listed miss
 ``hpt_top_eco1`` (release 1.1)    ``SIGNOFF PASS hpt_top_eco1: 30 passed``, every own check passed
-``hpt_top_1g_eco2`` (release 1.3) still in its sign-off run when this record was written, with
-                                  26 checks passed (``frozen``, ``bench``, ``power`` among them)
-                                  and none failed
-release 1.0 to 1.3 final DEFs     ``check-release-defs`` run by hand on the build: all four as
-                                  recorded
+``hpt_top_1g_eco2`` (release 1.3) ``SIGNOFF PASS hpt_top_1g_eco2: 30 passed``, every own check
+                                  passed, the reset sweep and its fault run included
+release 1.0 to 1.3 final DEFs     ``check-release-defs``: all four as recorded
 ================================= ==============================================================
 
 The figures of each level match those recorded in ``runs/signoff.csv``,
-which each level's ``record`` check compares.
+which each level's ``record`` check compares. The whole run took 11,400 s
+(3 hours 10 minutes) on a machine that it shared with runs 25, 28 and 29
+and two CI runs. It ends in a failure only for the derivative's listed
+scan exit miss.
 
 Run 28: the bench with ``unlink_order``
 ---------------------------------------

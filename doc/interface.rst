@@ -43,8 +43,12 @@ Port           Dir   Width Clock     Function
 ``scan_out``   out   8     scan_clk  chain outputs
 ============== ===== ===== ========= ===================================================
 
-The two functional clocks are asynchronous to each other. In functional
-mode ``scan_en`` and ``scan_mode`` must be 0.
+The two functional clocks are asynchronous to each other. Function holds
+at any ratio of their periods, except that a fall of ``ing_rst_n`` needs a
+``core_clk`` period shorter than the ``ing_clk`` period, as at the stated
+clocks. With a slower core clock a beat offered in the first two
+``ing_clk`` cycles after the fall can be applied as well as sent again. In
+functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
 Link packets
 ------------
@@ -62,7 +66,8 @@ Type   Packet          Fields
 other  (malformed)     discarded and counted in ``STAT_DROP_FORMAT``
 ====== =============== ==================================================
 
-Packets are decoded in link order. A register write takes effect before
+A beat that has not been taken may be changed or withdrawn. Packets are
+decoded in link order. A register write takes effect before
 the next packet is decoded, so a record sent after a write of ``CTRL`` is
 filtered by the new value.
 
@@ -105,8 +110,9 @@ pages go round the slices. Each slice runs Space-Saving over 128 monitored
 pages with these rules.
 
 * A record of a monitored page adds 1 to its count.
-* A record of a new page, while the slice monitors fewer than 128 pages,
-  starts a new entry with count 1 and error 0.
+* A record of a new page, while the slice monitors fewer than 128 pages
+  and the page's set has a free way, starts a new entry with count 1 and
+  error 0.
 * A record of a new page otherwise replaces an entry. The replaced entry's
   count c becomes the new page's error, and its count becomes c + 1.
 * The replaced entry is normally the slice's minimum: of the entries with
@@ -156,7 +162,8 @@ the block for about 150 cycles, and one of 16 pages for about 54. At two
 slices the drain at the full link rate is about 30 cycles, because each
 slice then holds eight records in flight and applies one every 4 cycles,
 so a report of 64 pages freezes the block for about 166 cycles and one of
-16 pages for about 70.
+16 pages for about 70. When every slice is empty the header does not wait
+for offers, so freeze = D + 3 core cycles.
 
 Firmware that moves only a few pages each epoch can lower ``REPORT_LEN``
 to shorten the freeze. Each page left out saves two cycles, and at the
@@ -171,8 +178,8 @@ The epoch timer counts core cycles while ``CTRL.timer_enable`` and
 progress. It pauses, keeping its count, while any of these is off. It ends
 the epoch when the count reaches ``EPOCH_LEN`` (at once if ``EPOCH_LEN`` is
 written below the count), and it starts again from 0 when the report ends.
-So with ``EPOCH_LEN`` = 2,000 the block counts for 2,000 cycles between
-reports.
+So with ``EPOCH_LEN`` = 2,000 the block counts for 2,001 cycles between
+reports, the cycle that takes the epoch end included.
 
 An epoch-end packet is obeyed whether or not tracking is enabled, so
 firmware can read the tables out after disabling tracking. Turning
@@ -194,15 +201,19 @@ HOLD         an earlier record of its page is still in progress and the 16-entry
 FORMAT       the packet type is not one of the four above (counts packets, not records)
 ============ ========================================================================
 
-A record that is filtered out by ``CTRL.track_filter`` is discarded and not
-counted anywhere, even while the block is frozen.
+A record that meets both the HOLD and the QUEUE cause is a hold drop. A
+record that is filtered out by ``CTRL.track_filter`` is discarded and not
+counted anywhere, whether or not tracking is enabled and even while the
+block is frozen.
 
 At most one update per page is in progress at a time. A record whose page
 already has an update in progress, or has a record waiting, waits in the
 hold buffer and is applied when the earlier one is done, in arrival order
-for that page. A page is therefore counted at most once every 10 core
-cycles. For example, one page sent at the full link rate gains about one
-count in every 9 records, and most of the rest are hold drops: at the end
+for that page. A page is therefore counted at most once every 12 core
+cycles, because a held record leaves the hold buffer only after its page's
+update retires and then passes the update pipeline again. For example, one
+page sent at the full link rate gains about one count in every 11 records
+at 900 MHz (10 at 1 GHz), and most of the rest are hold drops: at the end
 of the epoch its count plus ``STAT_DROP_HOLD`` equals the records sent.
 
 Records of different pages in one slice are applied in the order the
@@ -231,15 +242,16 @@ Registers
 ---------
 
 Registers are 32 bits wide and are addressed by an 8-bit index. Reads of
-other indexes return 0, and writes to them are ignored.
+other indexes return 0, and writes to them are ignored. Bits that a
+register's row does not list read 0, and writes to them are ignored.
 
 ====== ==================== ====== ============ ======================================================
 Index  Name                 Access Reset        Fields
 ====== ==================== ====== ============ ======================================================
 0x00   CTRL                 rw     0x0000_0001  [0] track_enable, [2:1] track_filter, [3] timer_enable
 0x01   EPOCH_LEN            rw     0            epoch timer length in core cycles (0 stops the timer)
-0x02   STATUS               ro                  [0] report in progress, [1] BIST running, [2] ingress idle, [11:8] ``SLICES`` (4, or 2 at two slices)
-0x03   EPOCH                ro     0            reports sent since reset
+0x02   STATUS               ro                  [0] report in progress, [1] BIST running, [2] ingress idle (no accepted record being decoded, held or in flight to a slice; beats in the FIFO are not counted), [11:8] ``SLICES`` (4, or 2 at two slices)
+0x03   EPOCH                ro     0            reports sent since reset; counts up in the cycle that clears the slices
 0x04   BIST_CTRL            rw     0            write [0] = 1 to start; read [0] busy, [1] done, [2] fail, [3] rejected
 0x05   BIST_FAIL            ro     0            bit 3s + m set when macro m of slice s failed ([11:0], or [5:0] at two slices)
 0x06   REPORT_LEN           rw     0x0000_0040  most pages in a report, 0 to 64 (added by ECO 1)
@@ -250,7 +262,7 @@ Index  Name                 Access Reset        Fields
 0x0B   STAT_DROP_FREEZE     ro     0            freeze drops
 0x0C   STAT_DROP_FORMAT     ro     0            malformed packets
 0x0D   STAT_EVICT           ro     0            entries replaced by a new page
-0x0F   STAT_CLEAR           wo                  any write clears 0x08 to 0x0D
+0x0F   STAT_CLEAR           wo                  any write clears 0x08 to 0x0D; reads 0
 ====== ==================== ====== ============ ======================================================
 
 ``track_filter`` selects the records that are tracked: 0 and 3 take all,
@@ -295,8 +307,10 @@ up r0) on all twelve macros at once (six at two slices), at the core
 clock. It performs 1,280 operations, one per cycle, so a run takes about
 1,285 cycles at either slice count. A write of
 ``BIST_CTRL`` with bit 0 set starts it only while ``CTRL.track_enable`` is
-0, no report is in progress and the ingress is idle. ``busy`` then reads 1
-from the next packet on. A request that is not accepted sets ``rejected``
+0, no report is in progress, the ingress is idle and no run is in
+progress. ``busy`` then reads 1 from the next packet on and stays 1 until
+``done`` reads 1, so every read after an accepted start sees one of the
+two. A write with bit 0 clear has no effect. A request that is not accepted sets ``rejected``
 and changes nothing else, so ``done`` and the fail bits of the last run
 stay. An accepted start clears ``done``, ``rejected`` and ``BIST_FAIL``.
 Records that arrive during the run are freeze drops. When the run ends,
@@ -332,8 +346,9 @@ Reset           Effect
 
 No port takes a transfer while the logic behind it is in reset.
 ``link_ready`` changes only at a rising edge of ``ing_clk``, except that it
-falls at once when ``ing_rst_n`` falls. It is 0 while either reset is low,
-and rises only after both domains have left reset and the FIFO is empty on
+falls at once when ``ing_rst_n`` falls. It is 0 while ``ing_rst_n`` is
+low, and from the edge given above while ``core_rst_n`` is low, and it
+rises only after both domains have left reset and the FIFO is empty on
 both sides. ``rpt_tvalid`` changes only at a rising edge of ``core_clk``.
 It is 0 from the edge given above until the core domain has left reset. A
 beat offered on the link in the first cycle in which ``link_ready`` is 1 is
@@ -414,7 +429,8 @@ a record whose slice has eight updates in flight dropped before it is issued, ``
                                                  for it
 a register read during a report                  answered after the report's last beat
 a register read between an epoch end and the     order free: answered before the header if the
-report's header                                  stream has room first, else after the report
+report's header, or an answer still waiting when stream has room first, else after the report
+the epoch end is taken
 a register write during a report                 takes effect at once; the report is not changed
 a ``REPORT_LEN`` write while an epoch closes     read back at once; applies from the next report
 or during a report
@@ -423,7 +439,7 @@ packet                                           ended the epoch first
 a ``REPORT_LEN`` write and a timer epoch end     order free: the header's N shows which value applied
 within a few cycles
 an epoch end during an epoch end or a report     ignored, one report is sent
-an epoch end during the BIST                     ignored
+an epoch end during the BIST                     ignored, and the timer's count starts again from 0
 a BIST start with tracking enabled or in traffic rejected (``BIST_CTRL.rejected``), tables untouched
 a timer and a packet epoch end in one cycle      one report
 ``STAT_CLEAR`` and a counted event in one cycle  the counter reads 0 afterwards

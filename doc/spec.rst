@@ -151,7 +151,10 @@ once,
 
 where D is the drain (1 cycle when the block is idle, 14 or 15 at the full
 link rate with pages spread evenly). The 8 cycles are 7 in the header
-state, of which 6 wait for the slices' first offers, and the clear. Each
+state, of which 6 wait for the slices' first offers, and the clear. When
+every slice is empty there are no offers to wait for: an empty slice ends
+its walk at once, so the header goes out 2 cycles after the drain and the
+clear follows, and freeze = D + 3. This holds at both slice counts. Each
 page takes two beats. At the full link rate N = 64 gives about 150 cycles,
 and N = 16 about 54. Since the link brings 0.889 records a cycle, each
 page left out of the report saves about 1.8 freeze drops.

@@ -34,6 +34,11 @@ export LEVEL_SDC
 MODE_SDC ?= $(LEVEL_SDC)
 export SYNTH_SDC = $(CURDIR)/$(LEVEL_SDC).func.sdc
 
+# The bump array's anchor also reaches the project's own grid and IR
+# scripts, which run outside the flow. A level passes its own.
+export BUMP_ANCHOR ?= $(shell sed -n 's/^export BUMP_ANCHOR *= *//p' flow/config.mk)
+export BUMP_RAILS ?= $(shell sed -n 's/^export BUMP_RAILS *= *//p' flow/config.mk)
+
 # benches other than the sign-off bench take the period from +period_ns
 LEVEL_PERIOD = $(if $(filter-out 1.111,$(LEVEL_CORE_NS)),+period_ns=$(LEVEL_CORE_NS))
 
@@ -53,7 +58,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route eco final picture picture-routed doc-picture doc-picture-placed doc-pins reports timing check-floorplan check-floorplan-fault bumps-shifted FORCE
+.PHONY: synth floorplan place cts grt route eco final picture picture-routed doc-picture doc-picture-placed doc-pins reports timing check-floorplan check-floorplan-fault bumps-fault FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -261,12 +266,12 @@ FLOORPLAN_CHECK_ODB ?= $(BUILD)/placed.odb
 check-floorplan: $(FLOORPLAN_CHECK_ODB)
 	FLOW_SETTINGS="$(FLOW_SETTINGS)" FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$< $(PLACE_ROUTE) -exit flow/check_floorplan.tcl
 
-# The bump check must fail with the VSS pads moved half a pitch north, where
-# the south arm keeps none.
-BUMPS_SHIFTED_VSS ?= 42 67
+# The bump check must fail with both north pads on one rail.
+BUMPS_FAULT_RAILS ?= VSS VDD VSS VDD VSS VDD VDD
 
-bumps-shifted: $(BUILD)/floorplan.odb
-	! BUMP_VSS_ANCHOR="$(BUMPS_SHIFTED_VSS)" FLOORPLAN_ODB=$< $(PLACE_ROUTE) -exit flow/check_bumps.tcl
+bumps-fault: $(BUILD)/floorplan.odb
+	! BUMP_RAILS="$(BUMPS_FAULT_RAILS)" FLOORPLAN_ODB=$< $(PLACE_ROUTE) -exit flow/check_bumps.tcl > $(BUILD)/bumps-fault.log 2>&1
+	@grep -m1 'has no whole pad over the north arm' $(BUILD)/bumps-fault.log
 
 # The floorplan check must refuse a placement with a flipped macro.
 check-floorplan-fault: $(BUILD)/placed.odb
@@ -280,7 +285,7 @@ check-floorplan-fault: $(BUILD)/placed.odb
 # into build/views: layout, abstract and netlist, SPEF for each corner, a
 # Liberty model for each mode and corner, and the constraints of each mode.
 
-.PHONY: views views-1.0 views-level views-layout views-timing views-sdc views-check views-check-fault \
+.PHONY: views views-eco1 views-1.0 views-level views-layout views-timing views-sdc views-check views-check-fault \
   views-timing-check views-timing-check-fault
 
 VIEWS := $(BUILD)/views
@@ -652,10 +657,9 @@ ci_step = @start=$$(date +%s); \
 ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,check-tools)
-	$(call ci_step,eco1-src)
-	$(call ci_step,eco2-src)
+	$(call ci_step,release14-src)
 	$(call ci_step,two-slice-src)
-	@$(MAKE) --no-print-directory -j6 --output-sync=target ci-signoffs ci-release ci-1g ci-eco2-steps ci-2s-signoff ci-2s
+	@$(MAKE) --no-print-directory -j4 --output-sync=target ci-r14-signoff ci-r14 ci-2s-signoff ci-2s
 	@echo "ci: all steps passed"
 
 # Every level's bench build is one long compile, and the layouts take a few
@@ -664,7 +668,8 @@ ci:
 # release 1.0's mutants took 1,810 s, where they took 601 s with the default.
 CI_SIGNOFF_CORES ?=
 
-# release 1.0's layout checks
+# the layout steps and own checks of the placed layout, with their fault
+# cases, for the level that make's variables give
 ci-release:
 	$(call ci_step,place)
 	$(call ci_step,ci-checks)
@@ -672,7 +677,7 @@ ci-release:
 	$(call ci_step,ci-early)
 	$(call ci_step,check-floorplan)
 	$(call ci_step,ci-checks-fault)
-	$(call ci_step,bumps-shifted)
+	$(call ci_step,bumps-fault)
 	$(call ci_step,check-floorplan-fault)
 	$(call ci_step,check-reset-x)
 	$(call ci_step,check-scan)
@@ -680,7 +685,7 @@ ci-release:
 	$(call ci_step,check-reset-x-fault)
 	$(call ci_step,check-scan-fault)
 	$(call ci_step,check-bist-fault)
-	@echo "ci: release 1.0 layout steps passed"
+	@echo "ci: layout steps passed"
 
 # the placed-database steps, for the level that make's variables give
 ci-placed:
@@ -1147,7 +1152,13 @@ ECO1_LEVEL = LEVEL_ODB=$(ECO1)/final.odb LEVEL_DIR=$(ECO1)/final CHECKS=$(ECO1)/
   RTL_DIR=$(ECO1_SRC)/rtl TB_DIR=$(ECO1_SRC)/tb SCAN_REFERENCE=$(ECO1_NETLIST)
 
 # hand-off views: ECO 1's by default, release 1.0's on request
-views: eco1
+# The hand-off views are release 1.4's (make views) and the derivative's
+# (make two-slice-handoff). make views-eco1 writes release 1.1's record
+# views.
+views:
+	@$(MAKE) --no-print-directory release14-views-level
+
+views-eco1: eco1
 	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb views-level
 
 views-1.0: views-level
@@ -1321,6 +1332,82 @@ ci-eco2-steps:
 	@echo "ci: ECO 2 steps passed"
 
 # ---------------------------------------------------------------------------
+# Release 1.4, the level hpt_top_1g_eco2 laid out from synthesis
+# Release 1.3's function with the BIST status mended, on one bump array at
+# the 50 um pitch. eco/eco1.patch, eco/eco2.patch and the release's own
+# patches go onto a copy of rtl/ and tb/, which the grade's flow settings and
+# pins take from synthesis to GDS in build/r14. The checks, views and
+# sign-off are release 1.0's targets, run in a make of their own with these
+# variables.
+
+.PHONY: release14 release14-src signoff-r14 ci-r14 ci-r14-signoff
+
+R14 := $(BUILD)/r14
+R14_SRC := $(R14)/src
+R14_PATCHES := eco/eco1.patch eco/eco2.patch release14/rtl.patch release14/bench.patch
+
+release14-src: $(R14_SRC)/patched
+
+$(R14)/stamps/src: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(R14_PATCHES),)
+
+$(R14_SRC)/patched: $(R14)/stamps/src
+	rm -rf $(R14_SRC) && mkdir -p $(R14_SRC)
+	cp -r rtl tb $(R14_SRC)/
+	for patch in $(R14_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(R14_SRC) < $$patch || exit 1; \
+	done > $(R14)/patch.log 2>&1 || { cat $(R14)/patch.log; false; }
+	@touch $@
+
+# The flow runs on 8 threads, which its results depend on. The abstract
+# covers M1 to M7 (VIEW_COVER), as the derivative's does. The reset sweep
+# reads the link reset synchronizer's cells by the names that synthesis
+# gives them.
+R14_CORES := 8
+R14_LEVEL = BUILD=$(R14) NUM_CORES=$(R14_CORES) RTL_DIR=$(R14_SRC)/rtl TB_DIR=$(R14_SRC)/tb \
+  FLOW_CONFIG=release14/config.mk FLOW_SETTINGS="flow/config.mk grade/config.mk release14/config.mk" \
+  FLOW_HOOKS="grade/footprint.tcl grade/pins.tcl" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
+  LEVEL_SDC=constraints/hpt_top_1g_eco2 LEVEL_CORE_NS=1.0 \
+  SIGNOFF_CONFIG=signoff/hpt_top_1g_eco2.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_1g_eco2 SIGNOFF_LOG=$(BUILD)/signoff-1g-eco2 \
+  DOC_PICTURE=doc/pictures/release14.png DOC_PICTURE_PLACED=doc/pictures/release14_placed.png \
+  POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress \
+  VIEW_BLOAT=0 VIEW_TOP_SDC=tests/cases/abstract_top_1g VIEW_COVER=1 \
+  GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF) GLS_HOLD_FAULT=tests/gls/hold_fault_r14.txt \
+  OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault check-scan-exit check-scan-exit-fault" \
+  SWEEP_CELL_NAMES=tests/reset_sweep/cells_synthesized.sv
+
+# make release14-TARGET runs any target of release 1.0 on release 1.4, such
+# as make release14-place or make release14-check-bist.
+release14-%: $(R14_SRC)/patched
+	@$(MAKE) --no-print-directory $(R14_LEVEL) $*
+
+release14: release14-final
+
+signoff-r14: $(R14_SRC)/patched
+	@$(MAKE) --no-print-directory $(R14_LEVEL) final $(R14)/checks/final.v views-level
+	@$(MAKE) --no-print-directory $(R14_LEVEL) -o $(R14)/final.odb signoff-level
+
+# CI: the release's RTL and bench, with coverage and mutants in a second
+# sign-off run beside the bench, and its flow through placement with the
+# placed checks, the early sign-off, the equivalence of the placed netlist,
+# the own checks on the placed netlist and every fault case
+.PHONY: ci-r14-bench ci-r14-tests
+
+ci-r14-signoff: $(R14_SRC)/patched
+	@$(MAKE) --no-print-directory -j2 ci-r14-bench ci-r14-tests
+	@echo "ci: release 1.4's bench, coverage and mutants passed"
+
+ci-r14-bench:
+	$(call ci_signoff,--only $(CI_2S_ONLY) --out $(BUILD)/signoff-ci-r14,$(BUILD)/signoff-ci-r14.txt,PARTIAL|OPEN,signoff/hpt_top_1g_eco2.toml)
+
+ci-r14-tests:
+	$(call ci_signoff,--only $(CI_2S_TESTS) --out $(BUILD)/signoff-ci-r14-tests,$(BUILD)/signoff-ci-r14-tests.txt,PARTIAL|OPEN,signoff/hpt_top_1g_eco2.toml)
+
+ci-r14: $(R14_SRC)/patched
+	@$(MAKE) --no-print-directory $(R14_LEVEL) ci-release
+	@echo "ci: release 1.4 layout steps passed"
+
+# ---------------------------------------------------------------------------
 # The two-slice derivative, hpt_top_2s
 # Release 1.3's function at two slices on an L outline of its own, built from
 # synthesis in build/2s. two_slice/rtl.patch and two_slice/bench.patch
@@ -1332,7 +1419,7 @@ ci-eco2-steps:
 
 TWO := $(BUILD)/2s
 TWO_SRC := $(TWO)/src
-TWO_PATCHES := eco/eco1.patch eco/eco2.patch two_slice/rtl.patch two_slice/bench.patch
+TWO_PATCHES := eco/eco1.patch eco/eco2.patch two_slice/rtl.patch two_slice/bench.patch release14/rtl.patch two_slice/bench_bist.patch
 
 two-slice-src: $(TWO_SRC)/patched
 
@@ -1349,14 +1436,15 @@ $(TWO_SRC)/patched: $(TWO)/stamps/src
 
 # The bump anchors of two_slice/config.mk also reach the project's own grid
 # and IR scripts, which run outside the flow.
-TWO_BUMPS = $(shell sed -n 's/^export \(BUMP_V[DS]*_ANCHOR\) *= *\(.*\)$$/\1="\2"/p' two_slice/config.mk)
+TWO_BUMPS = BUMP_ANCHOR="$(shell sed -n 's/^export BUMP_ANCHOR *= *//p' two_slice/config.mk)" \
+  BUMP_RAILS="$(shell sed -n 's/^export BUMP_RAILS *= *//p' two_slice/config.mk)"
 
 # The derivative's abstract covers M1 to M7 (VIEW_COVER), as ECO 2's does:
 # with shapes bloated by one spacing, a test top routed to rpt_tdata[1] and
 # rpt_tdata[36] left two M5 spacing markers at the abstract's edge. The
 # reset sweep reads the link reset synchronizer's cells by the names that
 # synthesis gives them, since here ECO 2 is synthesized.
-TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_SHIFTED_VSS="27.7 52.7" BIST_STUCK=1,1,77,40,1 RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(TWO_SRC)/tb \
+TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_FAULT_RAILS="VSS VDD VSS VDD VDD VDD" BIST_STUCK=1,1,77,40,1 RTL_DIR=$(TWO_SRC)/rtl TB_DIR=$(TWO_SRC)/tb \
   FLOW_CONFIG=two_slice/config.mk FLOW_SETTINGS="flow/config.mk two_slice/config.mk" \
   FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
@@ -1399,7 +1487,7 @@ ci-2s-tests:
 ci-2s: $(TWO_SRC)/patched
 	@$(MAKE) --no-print-directory $(TWO_LEVEL) ci-placed
 	@$(MAKE) --no-print-directory $(TWO_LEVEL) check-floorplan
-	@$(MAKE) --no-print-directory $(TWO_LEVEL) bumps-shifted
+	@$(MAKE) --no-print-directory $(TWO_LEVEL) bumps-fault
 	@echo "ci: two-slice steps passed"
 
 # hand-off views
@@ -1425,8 +1513,8 @@ signoff-2s: $(TWO_SRC)/patched
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
-# make signoff builds releases 1.0 to 1.3 and the derivative from whatever
-# build/ holds (everything, in a clean checkout), and runs the sign-off
+# make signoff builds release 1.4 and the derivative from whatever build/
+# holds (everything, in a clean checkout), and runs the sign-off
 # command on each level and then the project's own checks on that level's
 # final netlist and layout. Every check runs even when an earlier one fails, and the target
 # fails if any did or if a verdict is SIGNOFF FAIL or ERROR. SIGNOFF OPEN
@@ -1489,37 +1577,27 @@ signoff-eco1: eco1
 	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb $(ECO1)/checks/final.v views-level
 	@$(MAKE) --no-print-directory $(ECO1_LEVEL) -o $(BUILD)/final.odb -o $(ECO1)/final.odb signoff-level
 
-# Levels that build on another run in the same chain, and the chains run
-# side by side: release 1.0 then ECO 1, the grade then ECO 2, and the
-# derivative. The patched sources are made first, since two chains read
-# ECO 1's. Each chain's output is shown when it ends.
-.PHONY: signoff-chain-1.0 signoff-chain-1g signoff-chain-2s
+# The two levels that are handed over build side by side: release 1.4
+# (hpt_top_1g_eco2) and the derivative (hpt_top_2s). Each one's output is
+# shown when it ends.
+.PHONY: signoff-chain-r14 signoff-chain-2s
 
-signoff-chain-1.0:
-	@failed=0; \
-	echo "== hpt_top (release 1.0)"; $(MAKE) --no-print-directory signoff-1.0 || failed=1; \
-	echo "== hpt_top_eco1 (release 1.1)"; $(MAKE) --no-print-directory signoff-eco1 || failed=1; \
-	exit $$failed
-
-signoff-chain-1g:
-	@failed=0; \
-	echo "== hpt_top_1g (release 1.2)"; $(MAKE) --no-print-directory signoff-1g || failed=1; \
-	echo "== hpt_top_1g_eco2 (release 1.3)"; $(MAKE) --no-print-directory signoff-eco2 || failed=1; \
-	exit $$failed
+signoff-chain-r14:
+	@echo "== hpt_top_1g_eco2 (release 1.4)"; $(MAKE) --no-print-directory signoff-r14
 
 signoff-chain-2s:
 	@echo "== hpt_top_2s (two-slice derivative)"; $(MAKE) --no-print-directory signoff-2s
 
-# ECO 1's layout is built before the chains start, since the grade's frozen
-# check starts from its final DEF and the grade runs in another chain.
 signoff:
-	@$(MAKE) --no-print-directory eco1-src eco2-src two-slice-src
-	@$(MAKE) --no-print-directory eco1
+	@$(MAKE) --no-print-directory release14-src two-slice-src
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-chain-1.0 signoff-chain-1g signoff-chain-2s || failed=1; \
-	echo "== release 1.0 to 1.3 layouts"; $(MAKE) --no-print-directory check-release-defs || failed=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-chain-r14 signoff-chain-2s || failed=1; \
 	[ $$failed -eq 0 ] && echo "signoff: every level passed" || { echo "signoff: a level failed"; exit 1; }
 
+# Releases 1.0 to 1.3 are records. Their final DEFs rebuilt byte for byte as
+# recorded in RELEASE_DEF_SUMS up to commit 0fc68f7. From the single bump
+# array on, release 1.0's scripts draw other pads, so make signoff no longer
+# builds those releases or runs this check.
 # The grade, ECO 2 and the derivative share release 1.0's scripts, whose new
 # variables must leave the release 1.0 to 1.3 final DEFs byte for byte as
 # recorded in RELEASE_DEF_SUMS (sha256 and path in the build folder).

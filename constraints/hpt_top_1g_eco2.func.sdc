@@ -53,7 +53,7 @@ set_false_path -hold -from [get_ports {core_rst_n ing_rst_n}]
 # bounded to 200 ps, so they see a fall within 200 ps of each other, which
 # keeps the beats captured after the fall from being popped.
 set_max_delay -ignore_clock_latency -from [get_ports ing_rst_n] \
-  -to [get_pins {u_reset.u_ing_reset.meta$_DFF_PN0_/D u_reset.u_ing_pin.meta$_DFF_P_/D}] 200
+  -to [get_pins {u_reset.u_ing_reset.meta$_DFF_P_/D u_reset.u_ing_pin.meta$_DFF_P_/D}] 200
 # ing_rst_n gates link_ready through one AND gate, so link_ready falls at
 # once. The bound less link_ready's 560 ps output delay leaves 440 ps from
 # pin to pin.

@@ -296,18 +296,37 @@ the notch: M1 and M2 rails, M5 and M6 straps, narrow M7 straps every
 dense as the kit's width and spacing rules allow on those layers. Each
 macro gets M5 straps over its M4 pins and two M7 straps of each rail.
 Signals route from M2 to M7, and M8 and M9 carry only power. Register
-files more than 35 um from every pad of a rail (slice 0's on VDD, the ends
-of the south arm on VSS) get a local M6 and M7 mesh of that rail toward the
-pad, and each macro clock tap gets short M5 straps. These local straps are
-the hot-spot fixes, and the base grid stays uniform.
+files more than 35 um from every pad of a rail get a local M6 and M7 mesh
+of that rail over the file and the way to its nearest pad, cut at the
+notch. Where the meshes of the two rails overlap, they share the strap
+slots, VDD on the even ones and VSS on the odd ones, and an area with no
+room for an M7 strap gets no mesh, since its M6 straps would float. Each
+macro clock tap gets short M5 straps. These local straps are the hot-spot
+fixes, and the base grid stays uniform.
 
-Bumps are 16 um pads at a 50 um pitch for each rail, anchored to the die's
-lower-left corner: VDD pads are centered at (17 + 50i, 17 + 50j) um and VSS
-pads at (42 + 50i, 42 + 50j) um, and only pads that lie wholly over the L
-are used. Each feeds the M9 straps under it. For W = 233 um this gives 5
-VDD and 4 VSS pads over the south arm and 2 of each over the north arm.
-The floorplan script fails when either rail has fewer than two pads over
-either arm.
+The package lands one array of bumps at a 50 um pitch, whatever their nets,
+so a VDD pad and a VSS pad are never closer than 50 um. Pads are 16 um
+squares, and a site is used only where the whole pad lies over the L. On
+release 1.0's outline the south arm holds five columns and the north arm,
+which is 115.56 um wide, two, so the array has seven pads. Its first site
+is centred at (23, 47) um. The south row then lies across the top of the
+south arm, the north row at y = 97 um beside slice 0's register files, and
+the columns near the middle of each slice's row of macros. The rails
+alternate along both rows:
+
+====== ===== ===================================== =======================
+Rail   Pads  South arm (y = 47 um)                 North arm (y = 97 um)
+====== ===== ===================================== =======================
+VSS    4     3 (x = 23, 123, 223 um)               1 (x = 73 um)
+VDD    3     2 (x = 73, 173 um)                    1 (x = 23 um)
+====== ===== ===================================== =======================
+
+With seven pads one rail has only three, and a register file's row lies
+50 um or more from the nearest pad of one of its rails. Of the arrays that
+we compared on the placed layout, this one gave the lowest worst drop
+(run 30). The floorplan script fails when either rail has no pad over an
+arm. Two pads of each rail over each arm, the rule of releases 1.0 to 1.3,
+cannot be met by one 50 um array on this outline.
 
 The statement of work's power virus has every slice at full rate and the
 stream busy, which the block cannot reach from its ports, because the
@@ -832,36 +851,28 @@ plan's starting figures.
 Bumps
 ~~~~~
 
-Pads stay 16 um squares at a 50 um pitch for each rail, used only where
-they lie wholly over the L. Release 1.0's diagonal, with VSS 25 um up and
-right of VDD, cannot give each rail two pads over both 43.74 um arms. A
-pad lies wholly in an arm when its centre is at least 8 um inside the
-arm's edges, which is y = 8 to 35.74 um in the south arm and 51.74 to
-79.48 um in the north arm. A rail's row at y has its next row at y + 50, so
-the row serves both arms only for y from 8 to 29.48 um, a band 21.48 um
-tall. The same holds for x, where the north arm must take two columns 50 um
-apart below x = 79.48 um. Both rails' anchors must lie in that band, so
-VSS can sit at most 21.48 um up and right of VDD.
+The bumps form one array at a 50 um pitch, as on the full block. A pad lies
+wholly in an arm when its centre is at least 8 um inside the arm's edges,
+which is y = 8 to 35.74 um in the south arm and 51.74 to 79.48 um in the
+north arm. A row at y has its next row at y + 50, so the array has a row
+over each arm only for y from 8 to 29.48 um. Four columns fit over the
+south arm below x = 166.96 um, and two of them under the north arm below
+x = 79.48 um, so the array has six pads, two of them over the north arm.
+Its first site is centred at (16.5, 19) um:
 
-The derivative places VSS 18 um up and right of VDD: VDD pads are centred
-at (9.7 + 50i, 9.7 + 50j) um and VSS pads at (27.7 + 50i, 27.7 + 50j) um.
-The pair then has 1.7 um of the band to spare at its low end and 1.78 um at
-its high end, and the nearest VDD and VSS pads are 25.5 um apart centre to
-centre, with 2 um between their edges.
+====== ===== ====================================== =========================
+Rail   Pads  South arm (y = 19 um)                  North arm (y = 69 um)
+====== ===== ====================================== =========================
+VSS    3     2 (x = 16.5, 116.5 um)                 1 (x = 66.5 um)
+VDD    3     2 (x = 66.5, 166.5 um)                 1 (x = 16.5 um)
+====== ===== ====================================== =========================
 
-====== ===== ================================================ ==================================
-Rail   Pads  South arm                                        North arm
-====== ===== ================================================ ==================================
-VDD    6     4 (y = 9.7 um, x = 9.7, 59.7, 109.7, 159.7 um)   2 (y = 59.7 um, x = 9.7, 59.7 um)
-VSS    5     3 (y = 27.7 um, x = 27.7, 77.7, 127.7 um)        2 (y = 77.7 um, x = 27.7, 77.7 um)
-====== ===== ================================================ ==================================
-
-The margins are small. The top VSS pads end 1.78 um below the die's top
-edge (and 1.78 um west of the notch), and the lowest VDD pads start 1.7 um
-above its bottom edge. The pads hold down to W = 171.4 um, three steps
-below this outline, and the floorplan script still fails when a rail has
-fewer than two pads over either arm. The M9 straps keep release 1.0's
-phase, which puts 4 to 6 um of each rail's straps under each of its pads.
+The rails alternate along both rows. Of the two alternations, this one
+puts a VDD pad at the east end, where slice 1's register files and the
+worst VDD drop lie, and it gave the lower worst drop on the placed layout
+(run 30). The floorplan script fails when a rail has no pad over either
+arm. The M9 straps keep release 1.0's phase, which puts 4 to 6 um of each
+rail's straps under each pad.
 
 Power and IR
 ~~~~~~~~~~~~

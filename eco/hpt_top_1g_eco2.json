@@ -1,19 +1,19 @@
 {
   "top": "hpt_top",
   "files": [
-    "build/eco2/src/rtl/hpt_pkg.sv",
-    "build/eco2/src/rtl/hpt_sync.sv",
-    "build/eco2/src/rtl/hpt_reset_sync.sv",
-    "build/eco2/src/rtl/hpt_reset_ctrl.sv",
-    "build/eco2/src/rtl/hpt_clock_gate.sv",
-    "build/eco2/src/rtl/hpt_sram_128x64.sv",
-    "build/eco2/src/rtl/hpt_async_fifo.sv",
-    "build/eco2/src/rtl/hpt_ingress.sv",
-    "build/eco2/src/rtl/hpt_slice.sv",
-    "build/eco2/src/rtl/hpt_merge.sv",
-    "build/eco2/src/rtl/hpt_regs.sv",
-    "build/eco2/src/rtl/hpt_mbist.sv",
-    "build/eco2/src/rtl/hpt_top.sv"
+    "build/r14/src/rtl/hpt_pkg.sv",
+    "build/r14/src/rtl/hpt_sync.sv",
+    "build/r14/src/rtl/hpt_reset_sync.sv",
+    "build/r14/src/rtl/hpt_reset_ctrl.sv",
+    "build/r14/src/rtl/hpt_clock_gate.sv",
+    "build/r14/src/rtl/hpt_sram_128x64.sv",
+    "build/r14/src/rtl/hpt_async_fifo.sv",
+    "build/r14/src/rtl/hpt_ingress.sv",
+    "build/r14/src/rtl/hpt_slice.sv",
+    "build/r14/src/rtl/hpt_merge.sv",
+    "build/r14/src/rtl/hpt_regs.sv",
+    "build/r14/src/rtl/hpt_mbist.sv",
+    "build/r14/src/rtl/hpt_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,8 +43,8 @@
   "bench": {
     "top": "hpt_tb",
     "files": [
-      "build/eco2/src/tb/hpt_model.sv",
-      "build/eco2/src/tb/hpt_tb.sv"
+      "build/r14/src/tb/hpt_model.sv",
+      "build/r14/src/tb/hpt_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -60,19 +60,20 @@
       "+test=reset,release +seed=7",
       "+test=registers,bist,report_len_values,report_len_few,report_len_busy,report_len_ahead,report_len_readback,report_len_double,report_len_bist +seed=8",
       "+test=bist_fault +seed=9 +stuck=2,1,120,45,1",
+      "+test=bist_end +seed=12",
       "+test=epoch,workload_64,workload_16 +seed=10",
       "+test=handshake,backlog,spaced_reads,slice_drop,epoch_edge,walk_pace,new_head +seed=11"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/tb/hpt_model.sv",
+  "model": "build/r14/src/tb/hpt_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "grade/config.mk",
+    "config": "release14/config.mk",
     "sdc": [
       "constraints/hpt_top_1g_eco2.func.sdc"
     ]

@@ -1,5 +1,4 @@
-# Bump map of a saved floorplan, with the anchors of BUMP_VDD_ANCHOR and
-# BUMP_VSS_ANCHOR if given
+# Bump map of a saved floorplan, with the array of BUMP_ANCHOR and BUMP_RAILS
 
 read_db $::env(FLOORPLAN_ODB)
 source [file join [file dirname [info script]] bumps.tcl]

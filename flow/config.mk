@@ -31,6 +31,13 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
 # the L inset by two rows.
 export DIE_AREA = 0 0 231.12 0 231.12 57.78 115.56 57.78 115.56 115.56 0 115.56
 export CORE_AREA = 0.54 0.54 230.58 0.54 230.58 57.24 115.02 57.24 115.02 115.02 0.54 115.02
+# bump array: first site and the rail of each used site, south row then
+# north row, west to east (bumps.tcl). The rails alternate, with VSS at the
+# five columns' ends and middle and VDD at the north row's west end, which
+# gave the lowest worst drop of the arrays that we compared at the placed
+# layout (run 30's record).
+export BUMP_ANCHOR = 23 47
+export BUMP_RAILS = VSS VDD VSS VDD VSS VDD VSS
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -26,8 +26,10 @@ set pad_size [expr {round(16.0 * $dbu)}]
 
 # Places straps of one net on a layer across a box, at a fixed pitch from the
 # core's corner, where they keep a gap to every supply shape on that layer,
-# and at most limit of them if it is given.
-proc add_straps {net layer box width pitch gap {limit 0}} {
+# and at most limit of them if it is given. A strap that crosses one of the
+# boxes in shared takes only the slots of its parity, so that two rails
+# whose meshes overlap share the slots there.
+proc add_straps {net layer box width pitch gap {limit 0} {shared {}} {parity 0}} {
   set block [$net getBlock]
   set core [$block getCoreArea]
   lassign $box x0 y0 x1 y1
@@ -65,6 +67,20 @@ proc add_straps {net layer box width pitch gap {limit 0}} {
       set strap [list $x0 $start $x1 [expr {$start + $width}]]
       set keep [list $x0 [expr {$start - $gap}] $x1 [expr {$start + $width + $gap}]]
     }
+    lassign $strap tx0 ty0 tx1 ty1
+    if {(($start - $origin) / $pitch) % 2 != $parity} {
+      set crossing 0
+      foreach other $shared {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$tx0 < $ox1 && $ox0 < $tx1 && $ty0 < $oy1 && $oy0 < $ty1} {
+          set crossing 1
+          break
+        }
+      }
+      if {$crossing} {
+        continue
+      }
+    }
     lassign $keep kx0 ky0 kx1 ky1
     set clear 1
     foreach shape $shapes {
@@ -95,6 +111,10 @@ foreach rail {VDD VSS} {
 }
 
 # hot areas: a far register file with its nearest pad, merged where they meet
+# The notch starts at the core's inside corner.
+set margin [$core xMin]
+set notch_x [expr {[[$block getDieArea] xMax] / 2 - $margin}]
+set notch_y [expr {[[$block getDieArea] yMax] / 2 - $margin}]
 foreach rail {VDD VSS} {
   set areas {}
   foreach inst [$block getInsts] {
@@ -140,7 +160,23 @@ foreach rail {VDD VSS} {
       }
     }
   }
-  dict set hot $rail $areas
+  # The box of a register file in one arm and a pad in the other crosses the
+  # notch, so it is cut into its part in each arm.
+  set clipped {}
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {$x1 > $notch_x && $y1 > $notch_y} {
+      if {$y0 < $notch_y} {
+        lappend clipped [list $x0 $y0 $x1 $notch_y]
+      }
+      if {$x0 < $notch_x} {
+        lappend clipped [list $x0 [expr {max($y0, $notch_y)}] $notch_x $y1]
+      }
+    } else {
+      lappend clipped $area
+    }
+  }
+  dict set hot $rail $clipped
 }
 
 # local meshes
@@ -148,13 +184,20 @@ foreach rail {VDD VSS} {
 # where they clear the grid's own straps by 0.3 um and 0.1 um. The mesh
 # covers about 40% of M7 and M6 inside a hot area, which its routes can spare,
 # since those layers are less than a third used there.
-foreach rail {VDD VSS} {
+# Where the meshes of the two rails overlap, VDD takes the even slots and VSS
+# the odd ones.
+foreach rail {VDD VSS} parity {0 1} other {VSS VDD} {
   set net [$block findNet $rail]
   foreach area [dict get $hot $rail] {
     set m7 [add_straps $net [$tech findLayer M7] $area [expr {round(0.544 * $dbu)}] \
-      [expr {round(1.28 * $dbu)}] [expr {round(0.3 * $dbu)}]]
-    set m6 [add_straps $net [$tech findLayer M6] $area [expr {round(0.544 * $dbu)}] \
-      [expr {round(1.344 * $dbu)}] [expr {round(0.1 * $dbu)}]]
+      [expr {round(1.28 * $dbu)}] [expr {round(0.3 * $dbu)}] 0 [dict get $hot $other] $parity]
+    # M6 straps join the grid through the mesh's M7 straps, so an area that
+    # has room for no M7 strap gets no mesh.
+    set m6 0
+    if {$m7 > 0} {
+      set m6 [add_straps $net [$tech findLayer M6] $area [expr {round(0.544 * $dbu)}] \
+        [expr {round(1.344 * $dbu)}] [expr {round(0.1 * $dbu)}] 0 [dict get $hot $other] $parity]
+    }
     puts [format "Hot spots: %s mesh over (%.1f, %.1f) to (%.1f, %.1f) um, %d M7 and %d M6 straps" \
       $rail {*}[lmap value $area {expr {double($value) / $dbu}}] $m7 $m6]
   }

@@ -8,11 +8,9 @@
 # M8 and M9 carry only power and are thin (0.4 ohm a square), so both are
 # drawn as densely as the rules allow: a strap is at most 2 um wide and
 # keeps 1 um from its neighbours, so 2 um straps repeat every 6 um in pairs
-# and each rail takes a third of the layer. On M9 the VDD straps are centred
-# at 1 um modulo 6 from the die's corner, which puts 5 to 6 um of each
-# rail's straps under every one of its 16 um bump pads (VDD at 17 + 50i,
-# VSS at 42 + 50i). M7 keeps narrow straps every 10 um, since it also
-# carries signals.
+# and each rail takes a third of the layer, so a 16 um bump pad covers 4 to
+# 6 um of its rail's M9 straps wherever it lies. M7 keeps narrow straps
+# every 10 um, since it also carries signals.
 
 # offsets count from the core's corner, inside the die's by the core margin
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

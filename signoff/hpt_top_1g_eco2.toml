@@ -1,24 +1,19 @@
 include = "signoff/hpt_top_1g_eco2.limits.toml"
 design = "$design_file"
 
-# ECO 2 on the routed release 1.2 database: make eco2 applies eco/eco2.patch
-# after eco/eco1.patch to a copy of the RTL and bench, synthesizes it and
-# rewires the grade's final database into build/eco2.
+# Release 1.4: release 1.3's function (release 1.2 with ECO 2) with the
+# BIST status mended, laid out from synthesis on the grade's outline and pins
+# with one bump array at the 50 um pitch. make release14 applies
+# eco/eco1.patch, eco/eco2.patch and the release's patches to a copy of the
+# RTL and bench, and lays it out in build/r14.
 [vars]
 build = "build"
 design_file = "eco/hpt_top_1g_eco2.json"
 
 [files]
-synth = "$build/eco2/synth/hpt_top.synth.v"
-def = "$build/eco2/final/hpt_top.def"
-gds = "$build/eco2/final/hpt_top.gds"
-
-# release 1.2's layout, rebuilt by make grade from the frozen scripts
-[frozen]
-start = "$build/1g/flow/final/hpt_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "ECO 2 is metal-only: it moves four pins to other nets and routes those nets again, so every cell, fill included, stays as release 1.2 placed it. The rerouted nets run on M1 to M7 with vias V1 to V6, as the pin's net did before, so only those masks change. The grid's M8 and M9 straps and their vias must stay as release 1.2 drew them"
+synth = "$build/r14/flow/synth/hpt_top.synth.v"
+def = "$build/r14/flow/final/hpt_top.def"
+gds = "$build/r14/flow/final/hpt_top.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -80,23 +75,3 @@ reason = "the FIFO read side's reset, a level through a two-flop synchronizer in
 scheme = "qualified"
 from = ["u_ingress.u_fifo.g_word[*].word"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, two or more core cycles after its last change"
-
-# ECO targets: metal only, and the rerouted nets recorded
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"

@@ -15,8 +15,10 @@ override export DIE_AREA = 0 0 174.96 0 174.96 43.74 87.48 43.74 87.48 87.48 0 8
 override export CORE_AREA = 0.54 0.54 174.42 0.54 174.42 43.2 86.94 43.2 86.94 86.94 0.54 86.94
 export MACRO_PLACEMENT_TCL = $(TWO_SLICE_DIR)/macros.tcl
 
-# Bump pads: the arms are too low for release 1.0's diagonal of 25 um, so
-# VSS sits 18 um up and right of VDD, which gives each rail two pads over the
-# north arm. The local straps follow release 1.0's rule (hot_spots.tcl).
-export BUMP_VDD_ANCHOR = 9.7 9.7
-export BUMP_VSS_ANCHOR = 27.7 27.7
+# bump array: first site and the rail of each used site, south row then
+# north row, west to east (bumps.tcl). Four columns fit over the south arm
+# and two of them under the north arm. VSS takes the south row's first and
+# third sites and the north row's east one, which gave the lowest worst drop
+# of the arrays that we compared at the placed layout (run 30's record).
+export BUMP_ANCHOR = 16.5 19
+export BUMP_RAILS = VSS VDD VSS VDD VDD VSS

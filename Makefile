@@ -1369,7 +1369,7 @@ R14_LEVEL = BUILD=$(R14) NUM_CORES=$(R14_CORES) RTL_DIR=$(R14_SRC)/rtl TB_DIR=$(
   FLOW_HOOKS="grade/footprint.tcl grade/pins.tcl" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_1g_eco2 LEVEL_CORE_NS=1.0 \
   SIGNOFF_CONFIG=signoff/hpt_top_1g_eco2.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_1g_eco2 SIGNOFF_LOG=$(BUILD)/signoff-1g-eco2 \
-  DOC_PICTURE=doc/pictures/release14.png DOC_PICTURE_PLACED=doc/pictures/release14_placed.png \
+  DOC_PICTURE=doc/pictures/release14.png DOC_PICTURE_PLACED=doc/pictures/release14_placed.png IR_PICTURES=doc/pictures/release14 \
   POWER_RATE_SCALE=10/8 POWER_MACRO_MW=2.22 POWER_ALSO_SCALED=ingress \
   VIEW_BLOAT=0 VIEW_TOP_SDC=tests/cases/abstract_top_1g VIEW_COVER=1 \
   GLS_LAG_SS=$(GRADE_LAG_SS) GLS_LAG_FF=$(GRADE_LAG_FF) GLS_HOLD_FAULT=tests/gls/hold_fault_r14.txt \
@@ -1449,7 +1449,7 @@ TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_FAULT_RAILS="
   FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
   SIGNOFF_CONFIG=signoff/hpt_top_2s.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_2s SIGNOFF_LOG=$(BUILD)/signoff-2s \
-  DOC_PICTURE=doc/pictures/hpt_top_2s.png DOC_PICTURE_PLACED=doc/pictures/hpt_top_2s_placed.png POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
+  DOC_PICTURE=doc/pictures/two_slice.png DOC_PICTURE_PLACED=doc/pictures/two_slice_placed.png IR_PICTURES=doc/pictures/two_slice POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
   OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault check-scan-exit check-scan-exit-fault" \
   VIEW_COVER=1 SWEEP_CELL_NAMES=tests/reset_sweep/cells_synthesized.sv
 

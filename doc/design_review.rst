@@ -542,9 +542,9 @@ carries each fix.
        north arm, so ``ir-map-base`` and ``ir-hot-spots`` would fail.
      - Medium
      - The derivative's make variables read the anchors from its settings
-       and pass them to every script, and the shifted-bump check runs on
+       and pass them to every script, and the bump check's fault case runs on
        the derivative too.
-     - ``make two-slice-ir-map-base`` and ``make two-slice-bumps-shifted``
+     - ``make two-slice-ir-map-base`` and ``make two-slice-bumps-fault``
        (CI).
    * - D4
      - The plan left out release 1.0's local straps (a mesh toward the
@@ -570,3 +570,89 @@ carries each fix.
        up under the ingress and the registers by the merge, and the placed
        checks print each unit's area in each arm.
      - ``make two-slice-check-floorplan`` (the units-by-arm lines).
+
+Single bump array review
+------------------------
+
+The change to one bump array at the 50 um pitch (the specification's
+*Power* section and the derivative's *Bumps*) was reviewed in the same way,
+by a reader who had no part in it and who had only the statement of work
+and the specification. It found the pad sites, the counts per arm and
+rail, the arm rule, the strap coverage under a pad and the cut at the notch
+sound on both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Release 1.0's north arm holds at most two whole pads of one 50 um
+       array, so the rule of two pads of each rail over each arm breaks
+       the pitch, and the new array drawn by the shared scripts would
+       change releases 1.0 to 1.3's final DEFs.
+     - Serious
+     - Releases 1.0 to 1.3 stay as records that do not meet the bump
+       pitch, and ``make signoff`` no longer builds them or checks their
+       DEFs. Hand-off goes from release 1.4 and the derivative.
+     - The README's verdicts and open items, and the release notes.
+   * - B2
+     - The 35 um of the mesh rule was not defined. Read from the pad's edge
+       to the file's edge, the derivative's slice 0 bucket table (35.68 um
+       from the VDD pad at (16.5, 69) um, edge to centre) gets no mesh.
+     - Medium
+     - The specification says centre to centre, as the script measures, and
+       the floorplan log lists each mesh area.
+     - The floorplan logs of runs 31 and 32.
+   * - B3
+     - The meshes are placed by distance, not by a measured hot spot, and
+       the derivative's text said its grid had no local straps until the
+       map called for them, while the rule adds a VSS mesh anyway.
+     - Medium
+     - The specification states why the meshes stand: the sign-off
+       command counts each register file at about 7 mW, and those files
+       set its worst drop. The base grid stays uniform, the meshes are
+       local straps, and the map lists the worst tiles before and after
+       them.
+     - ``make ir-hot-spots`` at both levels (runs 31 and 32).
+   * - B4
+     - Release 1.4's VDD mesh toward the pad at (73, 47) um spans the top
+       of the south arm up to the inside corner, where the crossbar runs,
+       and takes M6 and M7 tracks from it.
+     - Medium
+     - None in the layout. The crossbar report measures the band's track
+       use and slack on the final layout, and the level met timing with
+       no router violation.
+     - ``make release14-crossbar-report`` (run 31).
+   * - B5
+     - Where a VDD area and a VSS area meet end to end without overlapping,
+       a VDD strap on an odd slot and a VSS strap on the same slot could
+       touch end to end.
+     - Low
+     - None in these layouts. The slots are shared only where the areas
+       overlap, and no area of one rail touches one of the other without
+       overlapping it in the floorplan logs of runs 31 and 32. The sign-off
+       shorts, DRC and LVS checks would refuse such a case.
+     - The sign-off ``routing``, ``drc`` and ``lvs`` checks (runs 31 and
+       32).
+   * - B6
+     - The east pads lie close to the die's edge: release 1.4's pad at
+       (223, 47) um ends 0.12 um inside it, and the derivative's at
+       (166.5, 19) um 0.46 um inside.
+     - Low
+     - None. Each pad lies wholly over the block's area, as the statement
+       of work asks, and the first site at x = 23 um gave the lowest drop
+       of the arrays compared. The pins stay inside the core, where the
+       M9 straps end.
+     - The floorplan script's whole-pad test.
+   * - B7
+     - The derivative's section said the script fails when a rail has no
+       pad over either arm, which read literally fails only with no pad at
+       all.
+     - Low
+     - The wording is now that of the *Power* section, over an arm.
+     - ``make two-slice-bumps-fault`` (both north pads on VDD, CI).

@@ -4,12 +4,12 @@ Integration notes
 These notes are for the controller's top level, which places ``hpt_top``
 beside the request scheduler and the link layer. The block's behaviour at
 its ports is in the *Suilven-HPT interface* document, and its power grid
-and IR maps in *Power grid and IR drop*. Figures below come from the final
-layout of run 07, which runs 09 and 10 rebuilt unchanged, unless a line
-names another run. Release 1.1 is that layout with ECO 1 (run 11), which
-added the ``REPORT_LEN`` register at index 0x06 with 169 cells, removed
-103 and moved none. The outline, pins, grid and clock tree are release
-1.0's, and where ECO 1 changed a figure below, release 1.1's is given.
+and IR maps in *Power grid and IR drop*. Two levels are handed over.
+Release 1.4 is the level ``hpt_top_1g_eco2``, four slices at 1 GHz, and
+its figures below come from run 31 unless a line names another run. The
+two-slice derivative ``hpt_top_2s`` has a section of its own at the end,
+with run 32's figures. Releases 1.0 to 1.3 are records, and their notes are
+in the release notes.
 
 Outline and keep-out
 --------------------
@@ -52,7 +52,7 @@ Clocks and modes
 ============== ========== ================ ======= ===============================
 Clock          Pin        Period           Mode    Source
 ============== ========== ================ ======= ===============================
-``core_clk``   core_clk   1.111 ns         func    controller core clock
+``core_clk``   core_clk   1.000 ns         func    controller core clock
 ``ing_clk``    ing_clk    1.250 ns         func    link layer clock
 ``scan_clk``   both pins  10 ns            shift   tester, one clock into both pins
 ============== ========== ================ ======= ===============================
@@ -69,13 +69,31 @@ Resets
 Each reset is asynchronous, active low and synchronized inside. Hold each
 reset low for at least 20 ns with both clocks running, and assert both at
 power-up. The two resets may be asserted and released in any order, and
-either may be asserted alone. ``ing_rst_n`` drops ``link_ready`` at once.
-``core_rst_n`` first closes the link at an ``ing_clk`` edge and the stream
-at a ``core_clk`` edge, and the core enters its reset within 10 ns, so the
-controller sees ``link_ready`` change only at its own clock edges unless it
-resets the link domain itself. The interface document's *Resets* section
-gives the effect of each reset and the cycles that ``link_ready`` takes to
-rise after a release.
+either may be asserted alone. ``core_rst_n`` first closes the link at an
+``ing_clk`` edge and the stream at a ``core_clk`` edge, and the core enters
+its reset within 10 ns. The interface document's *Resets* section gives
+the effect of each reset and the cycles that ``link_ready`` takes to rise
+after a release.
+
+``ing_rst_n`` resets the link domain through its synchronizer. What the
+controller sees at the pins:
+
+* ``link_ready`` falls at once when ``ing_rst_n`` falls. The pin gates it
+  through one AND gate and the output buffer, bounded to 0.44 ns from pin
+  to pin.
+* The link domain's flops take their reset at the third rising edge of
+  ``ing_clk`` that sees the pin low, so ``ing_clk`` must run while the pin
+  is low.
+* A beat offered in the first two cycles after the fall is taken into the
+  FIFO but always lost with it. If ``link_ready`` was low at that edge, the
+  controller offers the beat again as usual. If the fall came less than
+  1.0 ns before the edge, the controller may have seen ``link_ready`` high
+  and counted the beat as sent, and it is lost without a count, as a beat
+  still in the FIFO at a link reset always is.
+* In scan mode the pin passes straight through. ``ing_rst_n`` must be low
+  at a rising edge of the scan clock before ``scan_mode`` falls and stay
+  low while it falls, and both domains must be reset before functional
+  use.
 
 Timing budgets
 --------------
@@ -100,29 +118,34 @@ level reads are described under *Hand-off views* below.
 Supply and IR drop
 ------------------
 
-The block takes VDD and VSS at 0.7 V from bump pads at a 50 um pitch over
-its own area and none over the notch. Pads are 16 um squares. VDD pads are
-centred at (17 + 50i, 17 + 50j) um and VSS pads at (42 + 50i, 42 + 50j) um
-from the block's lower-left corner, where the whole pad lies over the L:
+The block takes VDD and VSS at 0.7 V from bump pads over its own area and
+none over the notch. The pads of both rails lie on one array at a 50 um
+pitch, so the package's one bump array lands on them. Pads are 16 um
+squares, centred at (23 + 50i, 47 + 50j) um from the block's lower-left
+corner where the whole pad lies over the L:
 
-====== ==== ============================================ ================================
-Rail   Pads South arm                                    North arm
-====== ==== ============================================ ================================
-VDD    7    (17, 17), (67, 17), (117, 17), (167, 17),    (17, 67), (67, 67)
-            (217, 17)
-VSS    6    (42, 42), (92, 42), (142, 42), (192, 42)     (42, 92), (92, 92)
-====== ==== ============================================ ================================
+====== ==== ===================================== ======================
+Rail   Pads South arm                             North arm
+====== ==== ===================================== ======================
+VSS    4    (23, 47), (123, 47), (223, 47)        (73, 97)
+VDD    3    (73, 47), (173, 47)                   (23, 97)
+====== ==== ===================================== ======================
 
-The block's supply pins are the M9 straps under those pads. The statement
-of work allows 3% of static drop on each rail at 1.25 times the power
-virus, and in a hierarchy that budget is shared, because the drops of the
-levels add. With ideal sources at the pads, the block's own drop at 1.25
-times the composed virus is 1.04% on VDD and 1.13% on VSS (``make
-ir-map-final``, run 10), so the bumps, package and the top level's grid
-must stay within the remaining 1.96% on VDD and 1.87% on VSS, that is
-13.7 mV and 13.1 mV. The sign-off command's own check, which counts each
-register file at about 7 mW, reads 1.70% on VDD and 1.44% on VSS at the
-workload's power.
+The block's supply pins are the M9 straps of each rail under its pads, 4 to
+6 um of strap under each pad. The statement of work allows 3% of static
+drop on each rail at 1.25 times the power virus, and in a hierarchy that
+budget is shared, because the drops of the levels add. With ideal sources
+at the pads, the block's own drop at 1.25 times the composed virus is
+2.17% on VDD and 1.44% on VSS (``make
+release14-ir-map-final``), so the bumps, package and the top level's grid
+must stay within the remaining 0.83% on VDD and 1.56% on
+VSS, that is 5.8 mV and 10.9 mV. The sign-off command's own check, which counts
+each register file at its Liberty power plus 2.22 mW, reads 2.95%
+on VDD and 2.14% on VSS at the workload's power, against the
+specification's 2.18%. The VDD figure is a miss, listed in ``signoff/pending``, at a clock
+buffer of slice 1 in the southwest corner, 69 um from the nearest VDD pad,
+so the block is not signed off on that check (*Power grid and IR drop*).
+The top level's share of VDD is small: 0.83% at the project's count.
 
 Power
 -----
@@ -130,38 +153,39 @@ Power
 ================================================= ========== =================================
 Figure                                            Power      Source
 ================================================= ========== =================================
-workload window, register files at 2.0 mW each    38.1 mW    ``make power-virus``, typical
-composed power virus                              40.0 mW    same, r = 0.952
-1.25 times the virus, the IR analysis's load      50.1 mW    same
-sign-off command, register files at about 7 mW    98.2 mW    sign-off power check, typical
+workload window, register files at 2.22 mW each   41.7 mW    ``make release14-power-virus``
+composed power virus at 1 GHz                     45.8 mW    same, r = 0.912
+1.25 times the virus, the IR analysis's load      57.2 mW    same
+sign-off command, register files at Liberty plus  108.3 mW   sign-off power check, typical
+2.22 mW
 ================================================= ========== =================================
 
-Each rail carries about 72 mA at 1.25 times the virus. All power figures
+Each rail carries about 82 mA at 1.25 times the virus. All power figures
 are estimates at the typical corner, and the register files' part rests on
-the statement of work's 2.0 mW or on the kit's typical-only Liberty.
+the statement of work's 2.0 mW (2.22 mW at 1 GHz) or on the kit's
+typical-only Liberty.
 
 Test
 ----
 
 Full scan uses eight chains, stitched by placement. ``scan_in[n]`` to
-``scan_out[n]`` is chain n. Chain 0 holds every ``ing_clk`` flop (775) and
+``scan_out[n]`` is chain n. Chain 0 holds every ``ing_clk`` flop and
 chains 1 to 7 hold the ``core_clk`` flops, so no chain crosses the two
-trees. In release 1.0 each of chains 1 to 7 held 1,316 flops. ECO 1 put
-the seven ``REPORT_LEN`` flops into the chain of the nearest flop of their
-tree, so in release 1.1 chain 5 holds 1,321 and chain 6 holds 1,318. The kit's scan flop has only an inverted output, so a chain
-inverts once per flop. Shift with ``scan_mode`` and ``scan_en`` at 1 and
-the tester's clock on both clock pins, and capture with ``scan_en`` at 0
-and ``scan_mode`` still at 1. ``make check-scan`` traces the chains in the
-final netlist and shifts patterns through all eight. ``make
+trees. Chain 0 holds 775 flops and chains 1 to 7 hold 1,317 each, 9,994 in
+all. The kit's scan flop has only an inverted output, so a
+chain inverts once per flop. Shift with ``scan_mode`` and ``scan_en`` at 1
+and the tester's clock on both clock pins, and capture with ``scan_en`` at
+0 and ``scan_mode`` still at 1. ``make check-scan`` traces the chains in
+the final netlist and shifts patterns through all eight. ``make
 check-scan-capture`` loads a random state through the chains, gives one
-capture edge and compares all 9,994 unloaded flops (9,987 in release 1.0)
-with the synthesized netlist given the same state and inputs (eight
-patterns).
+capture edge and compares every unloaded flop with the synthesized netlist
+given the same state and inputs (eight patterns).
 
 The memory BIST runs through the link's register interface. Write
 ``CTRL.track_enable`` to 0, wait until ``STATUS`` shows the ingress idle,
 write 1 to ``BIST_CTRL``, and read ``BIST_CTRL`` until ``done`` is set,
-about 1,285 core cycles later. ``fail`` and ``BIST_FAIL`` then name any
+about 1,285 core cycles later. ``busy`` reads 1 until ``done`` does, so a
+poll never sees both clear. ``fail`` and ``BIST_FAIL`` then name any
 failing macro. ``make check-bist`` runs this on the final netlist, once
 clean and once with a stuck bit planted in the entry table of slice 2,
 which must set bit 7 of ``BIST_FAIL``.
@@ -169,11 +193,9 @@ which must set bit 7 of ``BIST_FAIL``.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1, the block after ECO 1,
-into ``build/eco1/views`` from the ECO's final database, DEF and GDS, in
-about half a minute. ``make views-1.0`` writes those of release 1.0 into
-``build/views``. ``make signoff`` writes both and runs the view checks
-below on each. The port timing figures below are release 1.0's.
+``make views`` writes release 1.4's views into ``build/r14/views`` from
+its final database, DEF and GDS. ``make signoff`` writes them, and the
+derivative's, and runs the view checks below on each.
 
 ========================== ================= ===============================================
 File                       Corner or mode    Use
@@ -197,21 +219,22 @@ because the kit's technology LEF has no overlap layer to draw an L with.
 The notch carries no obstruction on any layer, so the top level must not
 treat the whole box as blocked when it places the request scheduler there.
 Signal pins are on M4 (west) and M5 (south), and VDD and VSS are the M9
-straps under the bump pads. Elsewhere over the L the obstructions follow
-the block's own metal, each shape grown by one spacing before shapes merge,
-so tracks between them stay open on every layer. The top level should put
-its own routing blockage over the L on M8 and M9, since the abstract does
-not keep its signals off the supply layers by itself.
+straps under the bump pads. The abstract covers M1 to M7 over the L with a
+few obstruction rectangles, cut back beside each pin by the spacing that
+the technology's rule for wide metal asks of an obstruction, and keeps the
+signal pins, the M8 and M9 grid and the supply pins as drawn. The top level
+can't route over the block on M1 to M7, and should put its own routing
+blockage over the L on M8 and M9.
 
 ``make views-check`` places the abstract in a test top level on the top's
 tracks (``place_macro``), puts a port on the die edge for every pin, and
 routes all 155 nets on M2 to M7. It fails on a net left unrouted or on any
-router marker, and the abstract passes with no marker. The same layout
-written with the abstract writer's default merging left three spacing
-faults at pins of the south edge, and ``make views-check-fault`` shows the
-check refusing that abstract. Placed by location alone, off the top's track
-grid, about half of the block's pins had no access point, so the top level
-must place it with ``place_macro`` or at a location on its tracks.
+router marker, and release 1.4's abstract passes with no marker. ``make
+views-check-fault`` shows the check refusing an abstract whose shapes are
+merged without growing them, which left spacing faults at pins of the south
+edge. Placed by location alone, off the top's track grid, about half of the
+block's pins had no access point, so the top level must place it with
+``place_macro`` or at a location on its tracks.
 
 The netlist leaves out filler, decap and tap cells, which have no logic.
 The GDS holds the register files as empty cells, as the kit gives no layout
@@ -246,22 +269,19 @@ Each pin's worst setup and hold slack at the top registers must agree within
 ============ ====== ================ =========== =========== ==========
 Mode, corner Check  Pin              Model       Flat        Difference
 ============ ====== ================ =========== =========== ==========
-func, SS     setup  ``core_rst_n``   1,127.5 ps  1,130.8 ps  -3.3 ps
-func, SS     hold   ``rpt_tready``   -182.0 ps   -180.8 ps   -1.2 ps
-func, FF     setup  ``core_rst_n``   1,123.3 ps  1,126.3 ps  -3.0 ps
-func, FF     hold   ``rpt_tready``   -105.3 ps   -104.2 ps   -1.2 ps
-shift, SS    setup  ``scan_out[7]``  8,985.7 ps  8,987.7 ps  -2.0 ps
-shift, SS    hold   ``scan_in[5]``   -140.9 ps   -139.8 ps   -1.2 ps
-shift, FF    setup  ``scan_out[7]``  9,339.0 ps  9,340.6 ps  -1.6 ps
-shift, FF    hold   ``scan_in[2]``   -109.4 ps   -108.3 ps   -1.2 ps
+func, SS     setup  ``rpt_tvalid``   283.31 ps   286.74 ps   -3.43 ps
+func, SS     hold   ``rpt_tdata[1]`` 421.04 ps   418.61 ps   +2.43 ps
+func, FF     setup  ``rpt_tvalid``   627.02 ps   630.15 ps   -3.13 ps
+func, FF     hold   ``rpt_tvalid``   229.21 ps   226.64 ps   +2.57 ps
+shift, SS    setup  ``scan_out[2]``  8,999.53 ps 9,002.35 ps -2.82 ps
+shift, SS    hold   ``scan_in[5]``   -205.40 ps  -203.33 ps  -2.07 ps
+shift, FF    setup  ``scan_out[2]``  9,345.73 ps 9,348.19 ps -2.46 ps
+shift, FF    hold   ``scan_in[5]``   -113.53 ps  -111.52 ps  -2.01 ps
 ============ ====== ================ =========== =========== ==========
 
-A negative difference means that the model is pessimistic. The largest,
-3.3 ps at ``core_rst_n``, is the wire delay of that port net, which the flat
-timing leaves out because the net's driver lies at the top. The models were
-never more than 1.03 ps optimistic (``rpt_tdata[26]`` hold at FF). The test
-top is not balanced to the block's clock latency, so its slacks compare the
-two timings and are not margins. ``make views-timing-check-fault`` shows the
+A negative difference means that the model is pessimistic. The test top is
+not balanced to the block's clock latency, so its slacks compare the two
+timings and are not margins. ``make views-timing-check-fault`` shows the
 check refusing a model with one hold arc 20 ps short and one with a setup
 arc removed.
 
@@ -272,9 +292,9 @@ Note these points when timing against the models:
   without derate, so the top level derates them like its own cells.
 * Each model contains the clock tree inside the block. Its latency is
   large against the period, so the top level's tree must be balanced to
-  the latency that the models give. With an ideal clock edge at the pin,
-  the latest clock tree path is 319 ps for ``core_clk`` and 341 ps for
-  ``ing_clk`` at SS, and 176 ps and 178 ps at FF.
+  the latency that the models give. In the sign-off run the mean clock arrival at the
+  registers is 321 ps for ``core_clk`` and 331 ps for ``ing_clk`` at SS, and
+  166 ps and 172 ps at FF.
 * Ports that carry nothing in a mode have no arcs in its model:
   ``scan_en``, ``scan_mode``, ``scan_in`` and the 20 ``link_data`` bits that
   no packet reads, in functional mode. The model writer leaves out
@@ -297,17 +317,20 @@ that the block was closed with.
 Gate-level simulation
 ---------------------
 
-The workload test of the testbench and the memory BIST (clean, and with a
-stuck bit) were run on the final netlist with slow-corner delays at the
-functional periods, and passed with no timing violation
-(``make check-gls-timed``, in ``make signoff``). The delays come from an
-SDF written from the final database with the SS Liberty and the sign-off
-run's extracted SS parasitics. Timing checks are taken off only on the 16
-synchronizers' first stages, by instance. The register files have only
-typical delays at their pins. The fast corner, the reset and handshake
-tests, and scan with delays were not simulated with delays. The benches
-and the clock lag that they need are described in
-``tests/gls/README.rst``.
+The workload test of the testbench, the memory BIST (clean, and with a
+stuck bit) and the reset and handshake tests were run on the final netlist
+with slow-corner and with fast-corner delays at the functional periods
+(``make check-gls-timed``, in ``make signoff``). Every run passed with no timing violation at both corners, and the
+hold fault run (the epoch timer's bit 0 and its feedback gates without
+delays) is refused at FF. The delays come
+from SDFs written from the final database with each corner's Liberty and
+the sign-off run's extracted parasitics. Timing checks are taken off only
+on the synchronizers' first stages, by instance. The register files have
+only typical delays at their pins. A fall of ``ing_rst_n`` at 50 phases of
+``ing_clk`` was simulated on the final netlist at both corners as well
+(``make check-reset-sweep``). Scan and the bench's other tests were not
+simulated with delays. The benches and the clock lag that they need are
+described in ``tests/gls/README.rst``.
 
 What was not checked
 --------------------
@@ -318,123 +341,42 @@ What was not checked
   10% derate, and is an estimate.
 * The IR figures are static, with ideal sources at the pads. Bump, package
   and dynamic drop are not counted.
-* Gate-level runs with delays cover only the slow corner, the workload and
-  the BIST.
+* Scan shift and capture and the bench's tests other than those above were
+  not run with delays.
 * The GDS has no layout inside the register files, so DRC and LVS inside
   them were not run.
 
-The 1 GHz grade
----------------
+Two-slice derivative
+--------------------
 
-Release 1.2 is the grade ``hpt_top_1g``: release 1.1's function with
-``core_clk`` at 1.0 ns, built again from synthesis. It has release 1.1's
-outline, pins, pin order and bump pads, so the pin table, the keep-out,
-the supply pads, the resets and the register interface above hold for it
-unchanged. The cells, clock tree and routing are its own. Its figures come
-from the grade's build in run 15 (*Run 15: the 1 GHz grade*), and the run
-16 rebuild from a clean checkout gave the same layout.
+``hpt_top_2s`` is release 1.4's function with two slices and six register
+files, with ``core_clk`` at 1.111 ns (900 MHz), on an L of its own:
+W = 174.96 um, H = 87.48 um, bounding box 15,306 um2, notch above x =
+87.48 um and y = 43.74 um. Its ports, port budgets, resets, register
+interface and scan ports are release 1.4's, and ``STATUS`` reads the slice
+count. At two slices the block counts up to 500 records a kilocycle, and
+records beyond that are queue drops (the interface's *Throughput*).
+``make two-slice-handoff`` writes its views into ``build/2s/handoff`` with
+the macro named ``hpt_top_2s``, so it can sit in one library beside
+``hpt_top``.
 
-============== ========== ================ ======= ===============================
-Clock          Pin        Period           Mode    Source
-============== ========== ================ ======= ===============================
-``core_clk``   core_clk   1.000 ns         func    controller core clock
-``ing_clk``    ing_clk    1.250 ns         func    link layer clock
-``scan_clk``   both pins  10 ns            shift   tester, one clock into both pins
-============== ========== ================ ======= ===============================
+Its pads lie on one array at the 50 um pitch, centred at (16.5 + 50i,
+19 + 50j) um where the whole pad lies over its L:
 
-The port budgets are release 1.1's (560 ps on ``link_*``, 445 ps on
-``rpt_*`` and 5 ns on the scan ports in shift), counted from the mean clock
-arrival at the port registers, with setup uncertainty 30 ps on
-``core_clk``. The controller's ready into ``rpt_tready`` must still meet
-445 ps, now of a 1.0 ns cycle. At 1 GHz the link brings 0.8 records per
-core cycle, so the block counts up to 800 records a kilocycle at the
-link's full rate.
+====== ==== ===================================== ======================
+Rail   Pads South arm                             North arm
+====== ==== ===================================== ======================
+VSS    3    (16.5, 19), (116.5, 19)               (66.5, 69)
+VDD    3    (66.5, 19), (166.5, 19)               (16.5, 69)
+====== ==== ===================================== ======================
 
-Differences from release 1.1 that the top level sees:
-
-* The clock tree is new. With an ideal clock edge at the pin, the latest
-  clock tree path in the models is 338 ps for ``core_clk`` and 327 ps for
-  ``ing_clk`` at SS, and 183 ps and 173 ps at FF, so the top level's tree
-  must be balanced to these and not to release 1.1's.
-* The scan chains hold other flops: chain 0 the 775 ``ing_clk`` flops and
-  chains 1 to 7 hold 1,317 ``core_clk`` flops each, 9,994 in
-  all. ``make grade-check-scan`` lists them.
-* The abstract LEF keeps the block's metal as drawn, without growing the
-  shapes before they merge. Grown shapes left one spacing fault at
-  ``scan_out[5]`` in the test top (*Run 15*), and drawn shapes none. The
-  file is larger (72 MB).
-* The power is higher, and the top level's share of the IR budget is
-  smaller, as below.
-
-The grade's views are built by ``make grade-views-level`` into
-``build/1g/views``, with the same files and names as release 1.1's. The
-timing models agree with flat timing within 1.8 ps at every pin in both
-modes and corners (``make grade-views-timing-check``), and ``make
-grade-views-check`` routes a test top to every pin of the abstract with no
-router marker.
-
-Power and IR drop at 1 GHz
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-================================================= ========== =================================
-Figure                                            Power      Source
-================================================= ========== =================================
-workload window, register files at 2.22 mW each   42.0 mW    ``make grade-power-virus``
-composed power virus at 1 GHz                     46.1 mW    same, r = 0.912
-1.25 times the virus, the IR analysis's load      57.6 mW    same
-sign-off command, register files at Liberty       108.5 mW   sign-off power check, typical
-plus 2.22 mW
-================================================= ========== =================================
-
-Each rail carries about 82 mA at 1.25 times the virus. With ideal sources
-at the pads, the block's own drop at that load is 1.19% on VDD and 1.21%
-on VSS (``make grade-ir-map-final``), so at 1 GHz the bumps, package and
-the top level's grid must stay within the remaining 1.81% on VDD and
-1.79% on VSS, that is 12.7 mV and 12.5 mV. Release 1.1's allowance of
-1.96% and 1.87% does not apply to the grade. The sign-off command's own
-check reads 1.93% on VDD and 1.52% on VSS at the workload's power, against
-2.4 r = 2.19%.
-
-ECO 2 on the 1 GHz grade
-------------------------
-
-Release 1.3 is release 1.2 with ECO 2, the level ``hpt_top_1g_eco2``. It
-changes wires only: the cells, places, pins, pin order, outline, clock
-tree and bump pads are release 1.2's, and so are the clocks, port budgets,
-scan chains and everything in *The 1 GHz grade* above, except what
-follows.
-
-``ing_rst_n`` now resets the link domain through its synchronizer. What
-the controller sees at the pins:
-
-* ``link_ready`` falls at once when ``ing_rst_n`` falls, as before. The
-  pin gates it through one AND gate and the output buffer, bounded to
-  0.44 ns from pin to pin (about 0.14 ns at SS in the layout).
-* The link domain's flops take their reset at the third rising edge of
-  ``ing_clk`` that sees the pin low, so ``ing_clk`` must run while the pin
-  is low. The 20 ns minimum stands.
-* A beat offered in the first two cycles after the fall is taken into the
-  FIFO but always lost with it. If ``link_ready`` was low at that edge, the
-  controller offers the beat again as usual. If the fall came less than
-  1.0 ns before the edge, the controller may have seen ``link_ready`` high
-  and counted the beat as sent, and it is lost without a count, as a beat
-  still in the FIFO at a link reset always was.
-* The core side, the release and ``rpt_*`` are unchanged.
-* In scan mode the pin still passes straight through. ``ing_rst_n`` must
-  be low at a rising edge of the scan clock before ``scan_mode`` falls and
-  stay low while it falls, and both domains must be reset before
-  functional use.
-
-The views are built by ``make eco2-views-level`` into ``build/eco2/views``
-with the same files and names. The Liberty models, SPEF, netlist and
-constraints are those of the rewired layout. The abstract LEF is new: it
-covers M1 to M7 over the L with a few obstruction rectangles (two on most
-layers, 38 on M4 and 16 on M5 along the pin edges) and keeps the signal
-pins, the M8 and M9 grid and the supply pins as drawn. Each pin's sides
-are cut back by 72 nm, the spacing that the technology's rule for wide
-metal asks of an obstruction, except on three sides where the block's own
-metal of another net lies closer (north of ``link_data[14]``, east of
-``rpt_tdata[51]`` and west of ``scan_out[5]``). The notch stays free. The
-file is 396 kB, against 72 MB for release 1.2's, and ``make
-eco2-views-check`` routes the test top to all 155 pins with no marker.
-The top level can no longer route over the block on M1 to M7.
+With ideal sources at the pads, its own drop at 1.25 times the composed
+virus is 1.00% on VDD and 1.12% on VSS (``make
+two-slice-ir-map-final``), so the bumps, package and the top level's grid
+must stay within 2.00% on VDD and 1.88% on VSS, that is
+14.0 mV and 13.2 mV. The sign-off command's check reads 1.69% on VDD and
+1.95% on VSS at its own 50.3 mW, against the specification's 2.28%.
+The composed virus is 20.6 mW (r = 0.974), and each rail carries about
+37 mA at 1.25 times the virus. Its views agree with flat timing within 4.2 ps (``make
+two-slice-views-timing-check``), and ``make two-slice-views-check`` routes
+the test top to every pin with no marker.

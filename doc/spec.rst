@@ -296,9 +296,12 @@ the notch: M1 and M2 rails, M5 and M6 straps, narrow M7 straps every
 dense as the kit's width and spacing rules allow on those layers. Each
 macro gets M5 straps over its M4 pins and two M7 straps of each rail.
 Signals route from M2 to M7, and M8 and M9 carry only power. Register
-files more than 35 um from every pad of a rail get a local M6 and M7 mesh
-of that rail over the file and the way to its nearest pad, cut at the
-notch. Where the meshes of the two rails overlap, they share the strap
+files more than 35 um from every pad of a rail, centre to centre, get a
+local M6 and M7 mesh of that rail over the file and the way to its nearest
+pad, cut at the notch. The sign-off command counts each register file at
+about 7 mW, so these files set its worst drop, and the meshes are there
+for that check even where the project's map at 2.0 mW a file shows no hot
+spot. Where the meshes of the two rails overlap, they share the strap
 slots, VDD on the even ones and VSS on the odd ones, and an area with no
 room for an M7 strap gets no mesh, since its M6 straps would float. Each
 macro clock tap gets short M5 straps. These local straps are the hot-spot
@@ -699,6 +702,36 @@ netlist must fail. The hand-off abstract of the ECO level covers M1 to M7
 with obstructions, cut back only around the pins, in place of the drawn
 shapes of release 1.2's 72 MB abstract.
 
+Release 1.4
+-----------
+
+Release 1.4 lays the level ``hpt_top_1g_eco2`` out again from synthesis,
+with two changes and nothing else. The RTL is release 1.3's (release 1.0
+with ``eco/eco1.patch`` and ``eco/eco2.patch``) with ``release14/rtl.patch``,
+which lets the BIST's busy bit cover the done pulse, so ``BIST_CTRL`` reads
+busy until it reads done. ``hpt_mbist`` clears its active flag and raises
+its done pulse at the same edge, and ``hpt_regs`` sets its done flag one
+edge later, so without the change the read in that cycle saw neither.
+``STATUS`` bit 1 follows busy and is mended with it. The bumps are the one
+array of *Power* above, with the hot-spot rule as stated there.
+
+The build takes the grade's settings, pins and pin order
+(``release14/config.mk`` includes ``grade/config.mk``), with a flow SDC of
+its own that carries ECO 2's bounds on the link reset, since ECO 2 is now
+synthesized (``constraints/hpt_top_1g_eco2.flow.sdc``). The link reset
+synchronizer's first flop therefore has the name that synthesis gives it,
+which the functional constraints and the reset sweep use. The grade's
+scripts for synthesis, placement, the clock tree and routing are
+unchanged, and so are its period, port budgets and locked limits,
+including the outline (die_area_um2 26,708).
+
+With one array the full block has seven pads, three of them VDD, and the
+sign-off command's check, which counts each register file at about 7.8 mW,
+reads 2.95% on VDD in the southwest corner against the locked 2.18% (run
+31). The project's map at 1.25 times the virus reads 2.17% on VDD and
+1.44% on VSS, under 3%. The VDD figure of the command's check is a listed
+miss, and the limit stands.
+
 Two-slice derivative
 --------------------
 
@@ -870,45 +903,45 @@ VDD    3     2 (x = 66.5, 166.5 um)                 1 (x = 16.5 um)
 The rails alternate along both rows. Of the two alternations, this one
 puts a VDD pad at the east end, where slice 1's register files and the
 worst VDD drop lie, and it gave the lower worst drop on the placed layout
-(run 30). The floorplan script fails when a rail has no pad over either
-arm. The M9 straps keep release 1.0's phase, which puts 4 to 6 um of each
+(run 30). The floorplan script fails when a rail has no pad over an arm. The M9 straps keep release 1.0's phase, which puts 4 to 6 um of each
 rail's straps under each pad.
 
 Power and IR
 ~~~~~~~~~~~~
 
-The base grid is release 1.0's uniform grid, with no local straps until the
-IR map calls for them. At two slices the link outruns the slices, so the
+The grid is release 1.0's: the uniform base grid, and the local straps
+that release 1.0's rule draws for the derivative's pads. At two slices the link outruns the slices, so the
 workload's sustained update phase already has both slices and the crossbar
 at their full rate, and the ingress pops at the link's full rate. The
 virus is therefore composed without the 9/8 scaling, from the window's
 power plus the merge and stream power of a report window, and each macro
-counts 2.0 mW (12 mW for six). Run 24 measured the window at 20.01 mW and
-the composed virus at 20.53 mW on the final netlist with the sign-off
-parasitics, so r = 0.975. The merge and stream add 0.52 mW to the virus,
-and the slices, crossbar, macros and the rest are the same in both. The IR
-limit at the window's power follows as 3 / 1.25 x r = 2.34%. The locked
-limit of 2.28%, taken from release 1.0's r, is the tighter of the two and
-stays in force.
+counts 2.0 mW (12 mW for six). Run 32 measured the window at 20.08 mW and
+the composed virus at 20.61 mW on the final netlist with the sign-off
+parasitics, so r = 0.974, as at the freeze (0.975, run 24). The merge and
+stream add 0.54 mW to the virus, and the slices, crossbar, macros and the
+rest are the same in both. The IR limit at the window's power follows as
+3 / 1.25 x r = 2.34%. The locked limit of 2.28%, taken from release 1.0's
+r, is the tighter of the two and stays in force.
 
 ============================ ========== =========
 Group                        Window mW  Virus mW
 ============================ ========== =========
-slices (17,304 cells)        5.642      5.642
-crossbar (90 cells)          0.052      0.052
-merge and stream (1,051)     0.009      0.530
+slices (17,576 cells)        5.709      5.709
+crossbar (138 cells)         0.056      0.056
+merge and stream (1,090)     0.009      0.546
 macros (6)                   12.000     12.000
-rest                         2.304      2.304
-total                        20.007     20.529
+rest                         2.302      2.302
+total                        20.076     20.613
 ============================ ========== =========
 
-In run 24, on run 23's layout, the sign-off ``ir`` check reads 1.05% on
-VDD and 1.39% on VSS against 2.28%, at its own power of 50.15 mW, in which
-the six macros count 42.1 mW. The project's map at 1.25 times
-the composed virus reads 0.84% on VDD and 1.27% on VSS, with no tile over
-the 2.7% hot-spot threshold. The one local mesh that the hot-spot rule
-adds is the VSS mesh over slice 1's macros, from (121.3, 0.6) to
-(174.4, 35.7) um.
+In run 32 the sign-off ``ir`` check reads 1.69% on VDD and 1.95% on VSS
+against 2.28%, at its own power of 50.25 mW, in which the six macros count
+42.2 mW. The project's map at 1.25 times the composed virus reads 1.00% on
+VDD and 1.12% on VSS, and 1.93% and 2.03% on the base grid alone, with no
+tile over the 2.7% hot-spot threshold on either. The hot-spot rule adds a
+VDD mesh from (0.5, 0.6) to (75.0, 77.0) um, over slice 0's row toward the
+VDD pads at (66.5, 19) and (16.5, 69) um, and a VSS mesh from (109.8, 0.6) to (174.4, 34.2)
+um over slice 1's row toward the VSS pad at (116.5, 19) um.
 
 Build and check time
 ~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,9 @@ estimates. ``runs/signoff.csv`` holds the figures of run 08, which the
 sign-off ``record`` check compares later runs against, those of run 11
 for the ECO level ``hpt_top_eco1``, those of run 15 for the grade
 ``hpt_top_1g``, those of run 17 for ECO 2, ``hpt_top_1g_eco2``, and
-those of run 24 for the two-slice derivative ``hpt_top_2s``.
+those of run 24 for the two-slice derivative ``hpt_top_2s``. Runs 31 and
+32 wrote the rows of ``hpt_top_1g_eco2`` (now release 1.4) and
+``hpt_top_2s`` again for the new layouts.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC   Cell area  Record
@@ -43,6 +45,9 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 27   ``6cb2443``  all five levels ⁸  +97.3 ps   0     +9.7 ps    n/a         0     7,471 um2  ``run24_two_slice_freeze.rst``
 28   ``4a16671``  bench, mutants ⁹   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
 29   ``ee43bd4``  bench, mutants ⁹   +59.0 ps   0     +9.4 ps    25 edges ¹  0     4,483 um2  ``run24_two_slice_freeze.rst``
+30   ``35de7a5``  global route ¹⁰    n/a        n/a   n/a        18, 23 ¹    n/a   n/a        ``run30_bump_array.rst``
+31   ``a155a33``  whole sign-off ¹¹  +55.1 ps   0     +9.6 ps    19 edges ¹  0     7,537 um2  ``run30_bump_array.rst``
+32   ``a155a33``  whole sign-off ¹²  +67.1 ps   0     +9.6 ps    15 edges ¹  0     4,529 um2  ``run30_bump_array.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -115,3 +120,11 @@ derivative's listed scan exit miss, and the release DEFs as recorded, in
 ⁹ The derivative's figures (run 25's layout). Run 28 ran the bench,
 gate-level, coverage and mutant checks, and run 29 the bench and mutant
 checks, after the bench's ``unlink_order`` test was added and changed.
+¹⁰ Run 30 is the first pass of release 1.4 (18 edges) and of the
+derivative (23 edges) with the mended RTL and the first single arrays,
+placed and globally routed in the working copy that became ``35de7a5``,
+and the IR comparisons of bump arrays on those placed layouts.
+¹¹ Release 1.4, the level ``hpt_top_1g_eco2`` built from synthesis in
+``build/r14`` on 8 threads, at 1.0 ns. ``SIGNOFF FAIL`` on the ``ir``
+check alone (VDD 2.95% against 2.18%), which is now a pending row.
+¹² The derivative's new layout, ``SIGNOFF PASS hpt_top_2s: 28 passed``.

@@ -177,8 +177,15 @@ checks passed at both levels. The views agree with flat timing within
 
 The derivative's mutant draw changed with the RTL. It keeps survivor 19
 and has a new one, 31 (slice 1's ``phase[8]`` inverted in the logic of
-``moved_prev``), for which no test was written in these runs. Release
-1.4's survivors are release 1.1's kinds.
+``moved_prev``, which then loads one cycle early). A moved entry always
+becomes the first of its bucket, so the correct ``moved_prev`` is 8'h00,
+and every invalid pointer that reaches an entry's prev field is 8'h00 as
+well, so the early load chooses between two zeros. We planted the mutant
+by hand in a copy and ran twenty bench runs on it and on the original (the
+twelve sign-off runs, five long random runs and three of the seed 11
+list), with a probe that logged every entry-table write of slice 1. Both
+copies passed and wrote the same words, so no test at the ports can see the
+mutant. Release 1.4's survivors are release 1.1's kinds.
 
 What was not run: ``make signoff`` from a clean checkout of ``a155a33``,
 and a whole sign-off run with the new pending row. CI on a clean clone of

@@ -63,8 +63,8 @@ was added, removed, moved or resized, and the M8 and M9 grid is as
 before, so the cells, places, pins, clock tree and bump pads are release
 1.2's. The RTL change is ``eco/eco2.patch``, applied after
 ``eco/eco1.patch``, and the layout change is ``eco/eco2.tcl``. Releases 1.0
-to 1.2 are unchanged, and ``make signoff`` holds their final DEFs to
-recorded checksums.
+to 1.2 were unchanged, and ``make signoff`` held their final DEFs to
+recorded checksums up to commit ``0fc68f7``.
 
 The hand-off abstract is new. It covers M1 to M7 with a few obstructions
 over the L, cut back beside each pin, and is 396 kB instead of 72 MB. The
@@ -104,9 +104,10 @@ It has release 1.1's function, registers and ports, with ``core_clk`` at
 1.0 ns, ``ing_clk`` still at 800 MHz and scan shift at 100 MHz. It was
 built again from synthesis to GDS at the new period, on release 1.1's
 outline, pins, pin order and bump pads, so it drops into the same place
-in the controller. Releases 1.0 and 1.1 are unchanged: their RTL, bench,
-constraints and layout scripts are as they were, and ``make signoff``
-checks that their rebuilt final DEFs are byte for byte those recorded.
+in the controller. Releases 1.0 and 1.1 were unchanged by it: their RTL,
+bench, constraints and layout scripts stayed as they were, and ``make
+signoff`` checked that their rebuilt final DEFs were byte for byte those
+recorded.
 
 .. image:: pictures/hpt_top_1g.png
    :alt: Routed hpt_top_1g, cells coloured by unit

@@ -402,8 +402,9 @@ bumps, so it drops into the same place in the controller. Releases 1.0 and
 1.1 stay as they are: the grade has its own constraints, flow settings,
 design file and sign-off configuration, and its own build folder
 (``build/1g``). A shared script that takes a new variable keeps its old
-behaviour by default, and ``make signoff`` compares the rebuilt release 1.0
-and 1.1 final DEFs with their recorded checksums.
+behaviour by default, and up to commit ``0fc68f7`` ``make signoff``
+compared the rebuilt release 1.0 and 1.1 final DEFs with their recorded
+checksums.
 
 ============= ========= ============ =========== ========
 Clock         Period    Setup unc.   Hold unc.   Mode
@@ -946,17 +947,15 @@ um over slice 1's row toward the VSS pad at (116.5, 19) um.
 Build and check time
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivative's flow reaches GDS in about six minutes at 8 threads. CI
-adds its lock, design and bench checks with mutants, its flow through
-placement with the placed checks, its early sign-off run and the
-equivalence proof of its placed netlist. Every level's bench build is one
-long compile of about 15 to 20 minutes, so CI runs all the benches and all
-the placements side by side, with 3 threads for each bench, to stay near
-20 minutes. ``make signoff`` runs three chains side by side, each level
-after the one that it builds on: release 1.0 then ECO 1, the grade then
-ECO 2, and the derivative. Run 18 took 3 hours 28 minutes for the four
-levels one after another, and the longest chain is about half of that, so
-the five levels should fit in well under four hours.
+Each level's flow took about a quarter of an hour from the floorplan to
+GDS at 8 threads (runs 31 and 32). CI runs, for both levels side by side, the
+lock, design and bench checks, coverage and mutants in a second sign-off
+run, the flow through placement with the placed checks, the early sign-off
+run and the equivalence proof of the placed netlist. Each level's bench
+build is one long compile of about half an hour, so CI took 2,193 s at
+``52ae7ea``, over its aim of 20 minutes. ``make signoff`` builds and signs
+off release 1.4 and the derivative side by side, which took about 2 hours
+15 minutes in runs 31 and 32.
 
 RTL freeze
 ~~~~~~~~~~

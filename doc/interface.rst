@@ -310,7 +310,8 @@ clock. It performs 1,280 operations, one per cycle, so a run takes about
 0, no report is in progress, the ingress is idle and no run is in
 progress. ``busy`` then reads 1 from the next packet on and stays 1 until
 ``done`` reads 1, so every read after an accepted start sees one of the
-two. A write with bit 0 clear has no effect. A request that is not accepted sets ``rejected``
+two. Each cycle in which ``busy`` reads 1 is part of the run for a start,
+a record and an epoch end alike. A write with bit 0 clear has no effect. A request that is not accepted sets ``rejected``
 and changes nothing else, so ``done`` and the fail bits of the last run
 stay. An accepted start clears ``done``, ``rejected`` and ``BIST_FAIL``.
 Records that arrive during the run are freeze drops. When the run ends,

@@ -709,12 +709,14 @@ Release 1.4
 Release 1.4 lays the level ``hpt_top_1g_eco2`` out again from synthesis,
 with two changes and nothing else. The RTL is release 1.3's (release 1.0
 with ``eco/eco1.patch`` and ``eco/eco2.patch``) with ``release14/rtl.patch``,
-which lets the BIST's busy bit cover the done pulse, so ``BIST_CTRL`` reads
-busy until it reads done. ``hpt_mbist`` clears its active flag and raises
-its done pulse at the same edge, and ``hpt_regs`` sets its done flag one
-edge later, so without the change the read in that cycle saw neither.
-``STATUS`` bit 1 follows busy and is mended with it. The bumps are the one
-array of *Power* above, with the hot-spot rule as stated there.
+which makes the BIST run one span of cycles for the whole block.
+``hpt_mbist`` keeps its active flag through its done pulse and clears it at
+the next edge, where ``hpt_regs`` sets its done flag, and the merge takes
+the run from the start pulse on. ``BIST_CTRL`` and ``STATUS`` read busy
+from the start pulse to the done pulse, and in each of those cycles a start
+is rejected, a record is a freeze drop and an epoch end is ignored. The
+bumps are the one array of *Power* above, with the hot-spot rule as stated
+there.
 
 The build takes the grade's settings, pins and pin order
 (``release14/config.mk`` includes ``grade/config.mk``), with a flow SDC of

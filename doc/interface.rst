@@ -5,18 +5,20 @@ Suilven-HPT counts page accesses that the memory controller sends on its
 link and reports the hottest 4 KB pages of each epoch, 64 at most, on a
 64-bit AXI4-Stream port. This page gives everything that can be seen at the
 ports and registers, at the level of detail that a testbench needs. It
-describes release 1.1, which is release 1.0 with ECO 1. ECO 1 added the
-``REPORT_LEN`` register. With ``REPORT_LEN`` at its reset value of 64 the
-block behaves in functional mode as release 1.0 did, except that index
-0x06 now reads 64 where it read 0. In shift mode the scan chains are
-longer (see the integration notes). Release 1.2 is release 1.1 with
-``core_clk`` at 1.0 ns. Release 1.3 is release 1.2 with ECO 2, which
-changes only how ``ing_rst_n`` is asserted (see Resets). The
-parameter ``SLICES`` is 4 in releases 1.0 to 1.3. The two-slice derivative,
-``hpt_top_2s``, is release 1.3's function with ``SLICES`` = 2 and
-``core_clk`` at 900 MHz, on the same ports, packets and registers. The
-figures below are for four slices unless a formula or a two-slice figure is
-given.
+describes release 1.4, the release that is handed over, which is release
+1.3 with a BIST run that lasts for the whole block until ``done`` reads 1,
+so ``BIST_CTRL``'s busy bit is held until then (see Memory BIST). Release
+1.1 is release 1.0 with ECO 1, which added the ``REPORT_LEN`` register.
+With ``REPORT_LEN`` at its reset value of 64 the block behaves in
+functional mode as release 1.0 did, except that index 0x06 now reads 64
+where it read 0. In shift mode the scan chains are longer (see the
+integration notes). Release 1.2 is release 1.1 with ``core_clk`` at 1.0 ns.
+Release 1.3 is release 1.2 with ECO 2, which changes only how ``ing_rst_n``
+is asserted (see Resets). The parameter ``SLICES`` is 4 in releases 1.0 to
+1.4. The two-slice derivative, ``hpt_top_2s``, is release 1.4's function
+with ``SLICES`` = 2 and ``core_clk`` at 900 MHz, on the same ports, packets
+and registers. The figures below are for four slices unless a formula or a
+two-slice figure is given.
 
 Ports
 -----
@@ -177,7 +179,9 @@ The epoch timer counts core cycles while ``CTRL.timer_enable`` and
 ``CTRL.track_enable`` are 1, ``EPOCH_LEN`` is not 0 and no report is in
 progress. It pauses, keeping its count, while any of these is off. It ends
 the epoch when the count reaches ``EPOCH_LEN`` (at once if ``EPOCH_LEN`` is
-written below the count), and it starts again from 0 when the report ends.
+written below the count, or as soon as the timer runs again if
+``timer_enable`` or ``track_enable`` has paused it), and it starts again
+from 0 when the report ends.
 So with ``EPOCH_LEN`` = 2,000 the block counts for 2,001 cycles between
 reports, the cycle that takes the epoch end included.
 

@@ -744,12 +744,13 @@ throughput at ``SLICES``/4 records per core cycle, so the derivative
 ``hpt_top_2s`` has two slices and six register-file macros on an L outline
 of its own. It is held to every target of the statement of work at that
 work's clocks: 900 MHz core, 800 MHz link and 100 MHz scan shift.
-It carries release 1.3's function, which is release 1.0's RTL with ECO 1
-(``REPORT_LEN``) and ECO 2 (the link reset through its synchronizer). Here
-ECO 2 comes in through synthesis rather than as a metal change. The RTL is
-a copy of ``rtl/`` with ``eco/eco1.patch``, ``eco/eco2.patch`` and then
-``two_slice/rtl.patch`` applied, and the last patch only sets ``SLICES = 2``
-in ``hpt_top``. The derivative is a level of its own, built from synthesis
+It carries the function of release 1.4, the release that is handed over,
+which is release 1.0's RTL with ECO 1 (``REPORT_LEN``), ECO 2 (the link
+reset through its synchronizer) and release 1.4's BIST mend. Here ECO 2
+comes in through synthesis rather than as a metal change. The RTL is a copy
+of ``rtl/`` with ``eco/eco1.patch``, ``eco/eco2.patch``,
+``two_slice/rtl.patch`` and then ``release14/rtl.patch`` applied, and
+``two_slice/rtl.patch`` only sets ``SLICES = 2`` in ``hpt_top``. The derivative is a level of its own, built from synthesis
 in ``build/2s``, and releases 1.0 to 1.3 stay as they are.
 
 Units at two slices

@@ -1449,12 +1449,17 @@ TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_FAULT_RAILS="
   FLOW_HOOKS="$(sort $(wildcard two_slice/*.tcl))" FLOW_ARGS=DESIGN_DIR=$(CURDIR)/flow \
   LEVEL_SDC=constraints/hpt_top_2s LEVEL_CORE_NS=1.111 \
   SIGNOFF_CONFIG=signoff/hpt_top_2s.toml SIGNOFF_OUT=$(BUILD)/signoff/hpt_top_2s SIGNOFF_LOG=$(BUILD)/signoff-2s \
-  DOC_PICTURE=doc/pictures/two_slice.png DOC_PICTURE_PLACED=doc/pictures/two_slice_placed.png IR_PICTURES=doc/pictures/two_slice POWER_RATE_SCALE=1 GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
+  DOC_PICTURE=doc/pictures/two_slice.png DOC_PICTURE_PLACED=doc/pictures/two_slice_placed.png IR_PICTURES=doc/pictures/two_slice POWER_RATE_SCALE=1 \
+  GLS_LAG_SS=$(TWO_LAG_SS) GLS_HOLD_FAULT=tests/gls/hold_fault_2s.txt \
   OWN_CHECKS_MORE="check-reset-sweep check-gls-timed-fault check-gls-timed-hold-fault check-scan-exit check-scan-exit-fault" \
   VIEW_COVER=1 SWEEP_CELL_NAMES=tests/reset_sweep/cells_synthesized.sv
 
 # The derivative's flow runs on 8 threads, which its results depend on.
 TWO_CORES := 8
+
+# The derivative's rpt_tvalid settles 704 ps after its clock pin at SS, so
+# its timed gate-level runs take a lead of 0.73 ns there (tests/gls).
+TWO_LAG_SS := 0.73
 
 # make two-slice-TARGET runs any target of release 1.0 on the derivative,
 # such as make two-slice-place or make two-slice-check-vt.

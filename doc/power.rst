@@ -6,7 +6,7 @@ above the block, all on one array at a 50 um pitch, come down a dense M8
 and M9 grid, and reach the cells and register files through M7 to M1. The
 base grid is uniform over the L, and local straps and vias of their own
 go where a register file lies far from the pads of a rail. The figures on
-this page are release 1.4's from run 31 and the derivative's from run 32,
+this page are release 1.4's from run 33 and the derivative's from run 34,
 and the commands beside them name the step. The power table behind them is
 that of each run's sign-off run.
 
@@ -61,8 +61,8 @@ the lowest worst drop at each level.
 Current budget
 --------------
 
-Release 1.4's composed virus draws 45.77 mW at 1 GHz (below), so at 1.25
-times the virus each rail carries 81.7 mA, about 27 mA a VDD pad
+Release 1.4's composed virus draws 45.57 mW at 1 GHz (below), so at 1.25
+times the virus each rail carries 81.4 mA, about 27 mA a VDD pad
 and 20 mA a VSS pad. The limit of 3% is 21 mV. The twelve register
 files draw 26.6 mW of the virus, 2.8 mW each at 1.25 times (4.0 mA), so the
 drop collects at the register files that lie far from a pad of their rail.
@@ -141,7 +141,9 @@ the floorplan's own steps before the hot-spot script. Every shape of the
 rebuild must match a shape of the final layout exactly (layer or via, shape
 type and box), or the script stops. The rebuild is then the final grid less
 exactly the shapes that the hot-spot step added, and those are listed.
-On run 31's layout all 56,826 shapes of the rebuild were found among the 64,582 of the final layout, and on run 32's all 32,646 among 37,448. ``make ir-map-base-fault`` takes one M8 strap out of a
+On run 33's layout all 56,826 shapes of the rebuild were found among the
+64,582 of the final layout, and on run 34's all 32,646 among 37,448.
+``make ir-map-base-fault`` takes one M8 strap out of a
 copy of the final DEF and passes only if the script refuses it.
 
 Results
@@ -154,26 +156,26 @@ At 1.25 times the composed virus (``make release14-ir-map-final`` and
 Level, grid  VDD worst  VSS worst  Tiles over At the window's
                                    2.7%       power, VDD and VSS
 ============ ========== ========== ========== ====================
-1.4, base    2.743%     1.914%     2          2.001%, 1.397%
-1.4, final   2.171%     1.443%     0          1.584%, 1.053%
-2s, base     1.929%     2.029%     0          1.503%, 1.581%
-2s, final    0.999%     1.120%     0          0.778%, 0.873%
+1.4, base    2.743%     2.071%     1          2.003%, 1.513%
+1.4, final   1.714%     1.366%     0          1.252%, 0.997%
+2s, base     2.386%     1.786%     0          1.864%, 1.395%
+2s, final    1.471%     1.147%     0          1.150%, 0.896%
 ============ ========== ========== ========== ====================
 
 Both levels meet 3% on both rails on the final grid. Release 1.4's final
-grid leaves 0.83 points of margin on VDD and 1.56 on VSS, and the
-derivative's 2.00 and 1.88. At the window's power the limit is 2.4 r,
+grid leaves 1.29 points of margin on VDD and 1.63 on VSS, and the
+derivative's 1.53 and 1.85. At the window's power the limit is 2.4 r,
 2.19% for release 1.4 and 2.34% for the derivative. Release 1.4's worst
-final point is a clock buffer of slice 2 at (115.6, 21.9) um on VDD, and
-on VSS the clock tap of slice 1's entry table at (16.1, 32.4) um. The
-derivative's are a buffer beside slice 0 at (16.3, 8.9) um on VDD and the
-same tap of its slice 0 at (16.1, 32.4) um on VSS.
+final point is a flop of slice 1 at (15.0, 15.4) um on VDD, and on VSS a
+filler cell beside slice 3's register files at (219.5, 32.4) um. The
+derivative's are a clock buffer of slice 0 at (16.3, 25.6) um on VDD and
+the clock tap of slice 0's entry table at (16.1, 32.4) um on VSS.
 
 Hot spots
 ---------
 
-Release 1.4's base grid has two tiles over 2.7%, both on VDD, and the
-local fixes clear both. ``make release14-ir-hot-spots`` lists every tile
+Release 1.4's base grid has one tile over 2.7%, on VDD, and the local
+fixes clear it. ``make release14-ir-hot-spots`` lists every tile
 over 2.7% before or after the fixes (``build/r14/power/ir_hot_spots.csv``).
 Power is that of the tile's instances at 1.25 times the virus, and drops
 are in percent of 0.7 V. Clock counts the clock tree's buffers, the
@@ -185,39 +187,32 @@ the die's edge (115.56 um).
 Tile (um)  Unit   Nearest macro        Macro  Clock  Logic  VDD     VDD    VSS     VSS    Fix in the tile
                                        mW     mW     mW     before  after  before  after
 ========== ====== ==================== ====== ====== ====== ======= ====== ======= ====== ========================
-(10, 30)   slice1 slice 1 entry table  0.045  0.100  0.167  2.726   1.235  1.796   1.443  VDD mesh (1, 1) to (115,
-                                                                                          115), VSS mesh (14, 1)
-                                                                                          to (46, 55), 2 tap
-                                                                                          straps
-(90, 110)  slice0 slice 0 entry table  0.330  0.038  0.022  2.750   1.235  1.911   0.935  VDD mesh (1, 1) to (115,
+(90, 110)  slice0 slice 0 entry table  0.330  0.038  0.013  2.748   1.234  1.729   0.944  VDD mesh (1, 1) to (115,
                                                                                           115), VSS mesh (65, 81)
                                                                                           to (115, 115), 2 tap
                                                                                           straps
 ========== ====== ==================== ====== ====== ====== ======= ====== ======= ====== ========================
 
-The two tiles are the register files farthest from a VDD pad: slice 1's
-entry table in the southwest corner, 62 um from the pad at (73, 47) um, and
-slice 0's entry table against the notch. The VDD mesh over the west half
-takes both under 1.24%.
+The tile is slice 0's entry table against the notch, the register file
+farthest from a VDD pad in the north arm (about 70 um from the pads at
+(23, 97) and (73, 47) um). The VDD mesh over the west half takes it to
+1.23%.
 
 The derivative's base grid has no tile over 2.7%, so ``make
 two-slice-ir-hot-spots`` lists its three worst tiles of each rail before
 the fixes, and their drop after them:
 
-========== ==================== ======= ====== ======= ====== ==============================
+========== ==================== ======= ====== ======= ====== ==============================================
 Tile (um)  Nearest macro        VDD     VDD    VSS     VSS    Fix in the tile
                                 before  after  before  after
-========== ==================== ======= ====== ======= ====== ==============================
-(10, 30)   slice 0 entry table  1.935   0.640  1.353   1.120  VDD mesh (1, 1) to (75, 77), 2
-                                                              tap straps
-(10, 0)    slice 0 entry table  1.376   0.999  0.375   0.375  VDD mesh (1, 1) to (75, 77)
-(150, 30)  slice 1 entry table  1.489   0.536  2.029   0.781  VSS mesh (110, 1) to (174,
-                                                              34), 2 tap straps
-(160, 30)  slice 1 bucket table 1.265   0.498  1.857   0.820  VSS mesh (110, 1) to (174,
-                                                              34), 2 tap straps
-(150, 20)  slice 1 entry table  0.799   0.588  1.688   1.071  VSS mesh (110, 1) to (174,
-                                                              34), 2 tap straps
-========== ==================== ======= ====== ======= ====== ==============================
+========== ==================== ======= ====== ======= ====== ==============================================
+(10, 30)   slice 0 entry table  2.382   0.704  1.409   1.147  VDD mesh (1, 1) to (75, 77), 2 tap straps
+(10, 20)   slice 0 entry table  1.898   1.470  0.741   0.740  VDD mesh (1, 1) to (75, 77), 2 tap straps
+(10, 10)   slice 0 entry table  1.293   0.937  0.448   0.448  VDD mesh (1, 1) to (75, 77)
+(150, 30)  slice 1 entry table  1.130   0.623  1.782   0.788  VSS mesh (110, 1) to (174, 34), 2 tap straps
+(150, 20)  slice 1 entry table  0.903   0.663  1.734   0.861  VSS mesh (110, 1) to (174, 34), 2 tap straps
+(160, 30)  slice 1 bucket table 0.990   0.565  1.650   0.825  VSS mesh (110, 1) to (174, 34), 2 tap straps
+========== ==================== ======= ====== ======= ====== ==============================================
 
 Power virus
 -----------
@@ -230,26 +225,26 @@ update window, with the dynamic power of the slices, the crossbar and, at
 1 GHz, since the 800 MHz link feeds 0.8 of the slices' rate), plus the
 merge and stream power of a report window. At two slices the link outruns
 the slices, so nothing is scaled. Each register file counts 2.0 mW (2.22
-mW at 1 GHz). From ``make release14-power-virus`` (run 31):
+mW at 1 GHz). From ``make release14-power-virus`` (run 33):
 
 =================== ======= ========== =========
 Group               Cells   Window mW  Virus mW
 =================== ======= ========== =========
-slices              34,716  11.947     14.932
-crossbar            152     0.073      0.092
-ingress             9,068   1.576      1.970
-merge and stream    1,538   0.008      0.643
+slices              34,638  11.861     14.824
+crossbar            136     0.074      0.092
+ingress             8,860   1.509      1.886
+merge and stream    1,506   0.007      0.620
 register files      12      26.640     26.640
-rest                66,533  1.490      1.490
-total                       41.734     45.765
+rest                65,831  1.509      1.509
+total                       41.600     45.571
 =================== ======= ========== =========
 
-The ratio r of the window's power to the virus power is 0.9119. Static
+The ratio r of the window's power to the virus power is 0.9129. Static
 drop is linear in current, so 3% at 1.25 times the virus is 2.4 r =
-2.189% at the window's power. Release 1.4's locked limit for the
+2.191% at the window's power. Release 1.4's locked limit for the
 sign-off command's check is 2.18%, set from release 1.2's r of 0.9117.
-Run 31 measured 0.9119 again, so the lock stands. The derivative's window is 20.08 mW and its virus 20.61 mW,
-so r = 0.974 and 2.4 r = 2.34%, against its locked 2.28%.
+Run 33 measured 0.9129, so the lock stands. The derivative's window is 20.18 mW and its virus 20.66 mW,
+so r = 0.977 and 2.4 r = 2.34%, against its locked 2.28%.
 
 What the figures rest on
 ------------------------
@@ -280,34 +275,37 @@ estimates.
 ============ ========== ========================== ========================== ======
 Level        Power      VDD                        VSS                        Limit
 ============ ========== ========================== ========================== ======
-release 1.4  108.27 mW  **2.95%** (20.6 mV) at a   2.14% (15.0 mV) at a cell  2.18%
-                        clock buffer of slice 1,   of slice 3, (196.7, 5.9)
-                        (14.5, 10.5) um            um
-derivative   50.25 mW   1.69% (11.8 mV) at a       1.95% (13.6 mV) at a flop  2.28%
-                        buffer beside slice 0,     of slice 1, (158.9, 27.5)
-                        (16.3, 8.9) um             um
+release 1.4  108.16 mW  **2.99%** (20.9 mV) at a   **2.21%** (15.5 mV) at a   2.18%
+                        flop of slice 1, (15.0,    flop of slice 3, (196.8,
+                        15.4) um                   8.6) um
+derivative   50.34 mW   1.97% (13.8 mV) at a clock 1.82% (12.8 mV) at slice   2.28%
+                        buffer of slice 0, (16.3,  1's bucket table, (170.2,
+                        25.7) um                   17.1) um
 ============ ========== ========================== ========================== ======
 
-Release 1.4 misses the limit on VDD. Its twelve register files count
-93.2 mW of the 108.27 mW, and the southwest corner, where slice 1's row and
-its clock buffers sit, is 69 um from the nearest of VDD's three pads. That
-miss stands in ``signoff/pending`` with its figure and cause, and the level
-is not signed off. Run 30's comparisons on the placed layout put every
-other array and rail order of the full block at the same or a higher worst
-drop, with the worst point on one rail or the other, and the M8 and M9
-straps are already as dense as the kit's rules allow. The derivative meets
-2.28% on both rails.
+Release 1.4 misses the limit on both rails. Its twelve register files
+count 93.2 mW of the 108.16 mW. On VDD the southwest corner, where slice
+1's row and its clock buffers sit, is 66 um from the nearest of VDD's three
+pads. On VSS the southeast corner under slice 3's register files is 46 um
+from the pad at (223, 47) um, and the project's map, which counts each
+register file at 2.22 mW, finds no tile there near 2.7%, so the hot-spot
+rule draws no local mesh over it. Both misses stand in ``signoff/pending``
+with their figures and causes, and the level is not signed off. Run 30's
+comparisons on the placed layout put every other array and rail order of
+the full block at the same or a higher worst drop, with the worst point on
+one rail or the other, and the M8 and M9 straps are already as dense as the
+kit's rules allow. The derivative meets 2.28% on both rails.
 
 Timing on the final grid
 ------------------------
 
-On the final grid, run 31 met setup with a worst slack of +55.1 ps at SS
-(``core_clk``, functional mode) and hold with +9.6 ps at FF, and run 32
-+67.1 ps and +9.6 ps, in the sign-off command's timing with extracted
+On the final grid, run 33 met setup with a worst slack of +44.7 ps at SS
+(``core_clk``, functional mode) and hold with +9.9 ps at FF, and run 34
++49.3 ps and +10.4 ps, in the sign-off command's timing with extracted
 parasitics. In release 1.4's crossbar band under the inside corner the
 local meshes take 24.1% of the M6 tracks and 23.7% of the M7 tracks, the
 band's global route has no overflow, and the worst crossbar path into a
-slice has +179.7 ps of setup slack (``make release14-crossbar-report``).
+slice has +184.0 ps of setup slack (``make release14-crossbar-report``).
 
 Commands
 --------

@@ -11,7 +11,8 @@ for the ECO level ``hpt_top_eco1``, those of run 15 for the grade
 ``hpt_top_1g``, those of run 17 for ECO 2, ``hpt_top_1g_eco2``, and
 those of run 24 for the two-slice derivative ``hpt_top_2s``. Runs 31 and
 32 wrote the rows of ``hpt_top_1g_eco2`` (now release 1.4) and
-``hpt_top_2s`` again for the new layouts.
+``hpt_top_2s`` again for the new layouts, and runs 33 and 34 once more for
+the layouts with the BIST mend.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC   Cell area  Record
@@ -48,6 +49,8 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 30   ``35de7a5``  global route ¹⁰    n/a        n/a   n/a        18, 23 ¹    n/a   n/a        ``run30_bump_array.rst``
 31   ``a155a33``  whole sign-off ¹¹  +55.1 ps   0     +9.6 ps    19 edges ¹  0     7,537 um2  ``run30_bump_array.rst``
 32   ``a155a33``  whole sign-off ¹²  +67.1 ps   0     +9.6 ps    15 edges ¹  0     4,529 um2  ``run30_bump_array.rst``
+33   ``d6f2b57``  whole sign-off ¹³  +44.7 ps   0     +9.9 ps    36 edges ¹  0     7,519 um2  ``run33_bist_run.rst``
+34   ``d6f2b57``  whole sign-off ¹⁴  +49.3 ps   0     +10.4 ps   18 edges ¹  0     4,566 um2  ``run33_bist_run.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -128,3 +131,10 @@ and the IR comparisons of bump arrays on those placed layouts.
 ``build/r14`` on 8 threads, at 1.0 ns. ``SIGNOFF FAIL`` on the ``ir``
 check alone (VDD 2.95% against 2.18%), which is now a pending row.
 ¹² The derivative's new layout, ``SIGNOFF PASS hpt_top_2s: 28 passed``.
+¹³ Release 1.4 with the BIST run as one span of cycles, from ``make
+signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``d6f2b57``.
+``SIGNOFF FAIL`` on the ``ir`` check alone, VDD 2.99% (a pending row) and
+VSS 2.21% (a row added after the run), against 2.18%.
+¹⁴ The derivative's layout from the same ``make signoff``, ``SIGNOFF PASS
+hpt_top_2s: 28 passed``. Its timed gate-level checks passed after the run
+with the lead of ``8b7b21a``.

@@ -192,16 +192,6 @@ failing macro. ``make check-bist`` runs this on the final netlist, once
 clean and once with a stuck bit planted in the entry table of slice 2,
 which must set bit 7 of ``BIST_FAIL``.
 
-Never send the ``BIST_CTRL`` start as the packet right behind the ``CTRL``
-write that turns tracking off. The epoch timer's end is registered, so it
-can still fire in the cycle that decodes the start, and the block then
-takes both the report and the run. The report then reads the tables
-while the BIST writes them, so its page beats are undefined, and in
-simulation the stream stopped after the first page beat until a core
-reset.
-This is a known fault of release 1.4 and the derivative. The sequence above
-puts at least one ``STATUS`` read between the two writes, which avoids it.
-
 Hand-off views
 --------------
 

@@ -446,6 +446,8 @@ within a few cycles
 an epoch end during an epoch end or a report     ignored, one report is sent
 an epoch end during the BIST                     ignored, and the timer's count starts again from 0
 a BIST start with tracking enabled or in traffic rejected (``BIST_CTRL.rejected``), tables untouched
+a BIST start and a timer epoch end in one cycle  the epoch end is taken and the start rejected
+                                                 (``BIST_CTRL.rejected``)
 a timer and a packet epoch end in one cycle      one report
 ``STAT_CLEAR`` and a counted event in one cycle  the counter reads 0 afterwards
 two answers and a report waiting                 the answers are sent in request order after the report

@@ -18,8 +18,7 @@ statement of work's 50 um bump pitch, seven pads in all, where releases
 its nearest VSS pad. The outline, pins, pin order, clocks and port budgets
 are release 1.3's. The cells, clock tree, routing, scan chains and bump
 pads are new, and so is every IR figure. The integration notes give what
-the top level sees, including one known fault: a timer epoch end in the
-cycle that decodes an accepted BIST start.
+the top level sees.
 
 The RTL change is ``release14/rtl.patch``, applied after ``eco/eco1.patch``
 and ``eco/eco2.patch``, and the bench's ``bist_end`` and ``bist_edges``

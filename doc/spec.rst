@@ -714,8 +714,11 @@ which makes the BIST run one span of cycles for the whole block.
 the next edge, where ``hpt_regs`` sets its done flag, and the merge takes
 the run from the start pulse on. ``BIST_CTRL`` and ``STATUS`` read busy
 from the start pulse to the done pulse, and in each of those cycles a start
-is rejected, a record is a freeze drop and an epoch end is ignored. The
-bumps are the one array of *Power* above, with the hot-spot rule as stated
+is rejected, a record is a freeze drop and an epoch end is ignored. In a
+cycle in which the merge takes an epoch end, ``hpt_regs`` rejects a start,
+so a report and a run never begin together. That cycle can follow the
+``CTRL`` write that turns tracking off, because the timer's end is a
+registered pulse. The bumps are the one array of *Power* above, with the hot-spot rule as stated
 there.
 
 The build takes the grade's settings, pins and pin order

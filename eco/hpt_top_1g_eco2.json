@@ -58,7 +58,7 @@
       "+test=repeat,alternate +seed=4",
       "+test=reset +seed=6",
       "+test=reset,release +seed=7",
-      "+test=registers,bist,report_len_values,report_len_few,report_len_busy,report_len_ahead,report_len_readback,report_len_double,report_len_bist,bist_end,bist_edges +seed=8",
+      "+test=registers,bist,report_len_values,report_len_few,report_len_busy,report_len_ahead,report_len_readback,report_len_double,report_len_bist,bist_end,bist_edges,bist_timer_end +seed=8",
       "+test=bist_fault +seed=9 +stuck=2,1,120,45,1",
       "+test=epoch,workload_64,workload_16 +seed=10",
       "+test=handshake,backlog,spaced_reads,slice_drop,epoch_edge,walk_pace,new_head +seed=11"

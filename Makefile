@@ -1457,8 +1457,8 @@ TWO_LEVEL = BUILD=$(TWO) NUM_CORES=$(TWO_CORES) $(TWO_BUMPS) BUMPS_FAULT_RAILS="
 # The derivative's flow runs on 8 threads, which its results depend on.
 TWO_CORES := 8
 
-# The derivative's rpt_tvalid settles 704 ps after its clock pin at SS, so
-# its timed gate-level runs take a lead of 0.73 ns there (tests/gls).
+# The derivative's timed gate-level runs take a lead of 0.73 ns at SS, inside
+# the bounds of its layout (tests/gls/README.rst).
 TWO_LAG_SS := 0.73
 
 # make two-slice-TARGET runs any target of release 1.0 on the derivative,

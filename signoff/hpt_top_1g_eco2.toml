@@ -1,6 +1,11 @@
 include = "signoff/hpt_top_1g_eco2.limits.toml"
 design = "$design_file"
 
+# The bench's coverage build is one C++ unit that took 59 of the default
+# 60 minutes in CI with the other benches compiling beside it, so every
+# time-out is doubled.
+patience = 2
+
 # Release 1.4: release 1.3's function (release 1.2 with ECO 2) with the
 # BIST status mended, laid out from synthesis on the grade's outline and pins
 # with one bump array at the 50 um pitch. make release14 applies

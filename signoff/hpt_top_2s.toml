@@ -1,6 +1,11 @@
 include = "signoff/hpt_top_2s.limits.toml"
 design = "$design_file"
 
+# The bench's coverage build is one C++ unit that took 59 of the default
+# 60 minutes in CI with the other benches compiling beside it, so every
+# time-out is doubled.
+patience = 2
+
 # Release 1.3's function at two slices, built from synthesis on its own L
 # outline: make two-slice applies eco/eco1.patch, eco/eco2.patch and the
 # derivative's patches to a copy of the RTL and bench, and lays it out in

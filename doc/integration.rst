@@ -6,9 +6,9 @@ beside the request scheduler and the link layer. The block's behaviour at
 its ports is in the *Suilven-HPT interface* document, and its power grid
 and IR maps in *Power grid and IR drop*. Two levels are handed over.
 Release 1.4 is the level ``hpt_top_1g_eco2``, four slices at 1 GHz, and
-its figures below come from run 33 unless a line names another run. The
+its figures below come from run 35 unless a line names another run. The
 two-slice derivative ``hpt_top_2s`` has a section of its own at the end,
-with run 34's figures. Releases 1.0 to 1.3 are records, and their notes are
+with run 36's figures. Releases 1.0 to 1.3 are records, and their notes are
 in the release notes.
 
 Outline and keep-out
@@ -136,18 +136,17 @@ The block's supply pins are the M9 straps of each rail under its pads, 4 to
 drop on each rail at 1.25 times the power virus, and in a hierarchy that
 budget is shared, because the drops of the levels add. With ideal sources
 at the pads, the block's own drop at 1.25 times the composed virus is
-1.71% on VDD and 1.37% on VSS (``make
+1.53% on VDD and 1.40% on VSS (``make
 release14-ir-map-final``), so the bumps, package and the top level's grid
-must stay within the remaining 1.29% on VDD and 1.63% on
-VSS, that is 9.0 mV and 11.4 mV. The sign-off command's own check, which counts
-each register file at its Liberty power plus 2.22 mW, reads 2.99%
-on VDD and 2.21% on VSS at the workload's power, against the
-specification's 2.18%. Both are misses, listed in ``signoff/pending``:
-VDD at a flop of slice 1 in the southwest corner, 66 um from the nearest
-VDD pad, and VSS at a flop of slice 3 in the southeast corner, 46 um from
-the nearest VSS pad, so the block is not signed off on that check (*Power
+must stay within the remaining 1.47% on VDD and 1.60% on
+VSS, that is 10.3 mV and 11.2 mV. The sign-off command's own check, which counts
+each register file at its Liberty power plus 2.22 mW, reads 2.94%
+on VDD and 2.16% on VSS at the workload's power, against the
+specification's 2.18%. VDD is a miss, listed in ``signoff/pending``, at
+slice 3's bucket table register file in the southeast corner, 61 um from
+the nearest VDD pad, so the block is not signed off on that check (*Power
 grid and IR drop*).
-The top level's share of VDD is small: 1.29% at the project's count.
+The top level's share of VDD is small: 1.47% at the project's count.
 
 Power
 -----
@@ -155,14 +154,14 @@ Power
 ================================================= ========== =================================
 Figure                                            Power      Source
 ================================================= ========== =================================
-workload window, register files at 2.22 mW each   41.6 mW    ``make release14-power-virus``
-composed power virus at 1 GHz                     45.6 mW    same, r = 0.913
-1.25 times the virus, the IR analysis's load      57.0 mW    same
-sign-off command, register files at Liberty plus  108.2 mW   sign-off power check, typical
+workload window, register files at 2.22 mW each   41.9 mW    ``make release14-power-virus``
+composed power virus at 1 GHz                     45.9 mW    same, r = 0.912
+1.25 times the virus, the IR analysis's load      57.4 mW    same
+sign-off command, register files at Liberty plus  108.4 mW   sign-off power check, typical
 2.22 mW
 ================================================= ========== =================================
 
-Each rail carries about 81 mA at 1.25 times the virus. All power figures
+Each rail carries about 82 mA at 1.25 times the virus. All power figures
 are estimates at the typical corner, and the register files' part rests on
 the statement of work's 2.0 mW (2.22 mW at 1 GHz) or on the kit's
 typical-only Liberty.
@@ -271,22 +270,18 @@ Each pin's worst setup and hold slack at the top registers must agree within
 ============ ====== ================= =========== =========== ==========
 Mode, corner Check  Pin               Model       Flat        Difference
 ============ ====== ================= =========== =========== ==========
-func, SS     setup  ``core_rst_n``    975.83 ps   982.51 ps   -6.68 ps
-func, SS     hold   ``rpt_tdata[13]`` 423.63 ps   421.48 ps   +2.15 ps
-func, FF     setup  ``core_rst_n``    997.28 ps   1,003.24 ps -5.96 ps
-func, FF     hold   ``rpt_tdata[13]`` 209.49 ps   207.23 ps   +2.26 ps
-shift, SS    setup  ``scan_out[2]``   8,999.79 ps 9,002.04 ps -2.25 ps
-shift, SS    hold   ``scan_in[2]``    -197.81 ps  -196.42 ps  -1.39 ps
-shift, FF    setup  ``scan_out[2]``   9,340.81 ps 9,342.62 ps -1.81 ps
-shift, FF    hold   ``scan_in[2]``    -116.71 ps  -115.34 ps  -1.37 ps
+func, SS     setup  ``rpt_tvalid``    257.57 ps   259.86 ps   -2.29 ps
+func, SS     hold   ``rpt_tready``    -190.71 ps  -189.09 ps  -1.62 ps
+func, FF     setup  ``rpt_tvalid``    608.96 ps   610.90 ps   -1.94 ps
+func, FF     hold   ``rpt_tready``    -102.15 ps  -100.57 ps  -1.58 ps
+shift, SS    setup  ``scan_out[7]``   9,028.33 ps 9,030.67 ps -2.34 ps
+shift, SS    hold   ``scan_in[1]``    -161.88 ps  -160.29 ps  -1.59 ps
+shift, FF    setup  ``scan_out[7]``   9,359.85 ps 9,361.83 ps -1.98 ps
+shift, FF    hold   ``scan_in[7]``    -93.82 ps   -92.26 ps   -1.56 ps
 ============ ====== ================= =========== =========== ==========
 
-A negative difference means that the model is pessimistic. At release
-1.4 the model's setup slack at ``core_rst_n``, whose first register is the
-reset synchronizer's first flop, is 6.68 ps (SS) and 5.96 ps (FF) below
-flat timing, outside the 5 ps bound but on the safe side, and
-``make views-timing-check`` fails on it (run 33, listed in
-``signoff/pending``). The test top is
+A negative difference means that the model is pessimistic. Every pin is
+within 2.4 ps at release 1.4. The test top is
 not balanced to the block's clock latency, so its slacks compare the two
 timings and are not margins. ``make views-timing-check-fault`` shows the
 check refusing a model with one hold arc 20 ps short and one with a setup
@@ -300,8 +295,8 @@ Note these points when timing against the models:
 * Each model contains the clock tree inside the block. Its latency is
   large against the period, so the top level's tree must be balanced to
   the latency that the models give. In the sign-off run the mean clock arrival at the
-  registers is 319 ps for ``core_clk`` and 324 ps for ``ing_clk`` at SS, and
-  169 ps and 167 ps at FF.
+  registers is 320 ps for ``core_clk`` and 339 ps for ``ing_clk`` at SS, and
+  168 ps and 176 ps at FF.
 * Ports that carry nothing in a mode have no arcs in its model:
   ``scan_en``, ``scan_mode``, ``scan_in`` and the 20 ``link_data`` bits that
   no packet reads, in functional mode. The model writer leaves out
@@ -378,12 +373,12 @@ VDD    3    (66.5, 19), (166.5, 19)               (16.5, 69)
 ====== ==== ===================================== ======================
 
 With ideal sources at the pads, its own drop at 1.25 times the composed
-virus is 1.47% on VDD and 1.15% on VSS (``make
+virus is 1.04% on VDD and 1.22% on VSS (``make
 two-slice-ir-map-final``), so the bumps, package and the top level's grid
-must stay within 1.53% on VDD and 1.85% on VSS, that is
-10.7 mV and 13.0 mV. The sign-off command's check reads 1.97% on VDD and
-1.82% on VSS at its own 50.3 mW, against the specification's 2.28%.
-The composed virus is 20.7 mW (r = 0.977), and each rail carries about
-37 mA at 1.25 times the virus. Its views agree with flat timing within 2.4 ps (``make
+must stay within 1.96% on VDD and 1.78% on VSS, that is
+13.7 mV and 12.5 mV. The sign-off command's check reads 1.71% on VDD and
+1.93% on VSS at its own 50.3 mW, against the specification's 2.28%.
+The composed virus is 20.6 mW (r = 0.975), and each rail carries about
+37 mA at 1.25 times the virus. Its views agree with flat timing within 2.9 ps (``make
 two-slice-views-timing-check``), and ``make two-slice-views-check`` routes
 the test top to every pin with no marker.

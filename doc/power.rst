@@ -6,7 +6,7 @@ above the block, all on one array at a 50 um pitch, come down a dense M8
 and M9 grid, and reach the cells and register files through M7 to M1. The
 base grid is uniform over the L, and local straps and vias of their own
 go where a register file lies far from the pads of a rail. The figures on
-this page are release 1.4's from run 33 and the derivative's from run 34,
+this page are release 1.4's from run 35 and the derivative's from run 36,
 and the commands beside them name the step. The power table behind them is
 that of each run's sign-off run.
 
@@ -61,9 +61,9 @@ the lowest worst drop at each level.
 Current budget
 --------------
 
-Release 1.4's composed virus draws 45.57 mW at 1 GHz (below), so at 1.25
-times the virus each rail carries 81.4 mA, about 27 mA a VDD pad
-and 20 mA a VSS pad. The limit of 3% is 21 mV. The twelve register
+Release 1.4's composed virus draws 45.94 mW at 1 GHz (below), so at 1.25
+times the virus each rail carries 82.0 mA, about 27 mA a VDD pad
+and 21 mA a VSS pad. The limit of 3% is 21 mV. The twelve register
 files draw 26.6 mW of the virus, 2.8 mW each at 1.25 times (4.0 mA), so the
 drop collects at the register files that lie far from a pad of their rail.
 That is where the local fixes go.
@@ -132,7 +132,9 @@ black.
 .. image:: pictures/release14/ir_vss_base.png
    :alt: VSS drop of release 1.4's final layout on the base grid alone
 
-The same layout on the base grid alone (``make release14-ir-pictures-base``).
+The same layout on the base grid alone. ``make release14-ir-pictures-base``
+stops with the base map's check in run 35, so these two pictures were
+copied from that map's output by hand.
 
 The base layout is made by ``flow/ir_base_grid.tcl`` from a copy of the
 final DEF. It removes the supply wiring and pad pins and draws them again
@@ -141,8 +143,8 @@ the floorplan's own steps before the hot-spot script. Every shape of the
 rebuild must match a shape of the final layout exactly (layer or via, shape
 type and box), or the script stops. The rebuild is then the final grid less
 exactly the shapes that the hot-spot step added, and those are listed.
-On run 33's layout all 56,826 shapes of the rebuild were found among the
-64,582 of the final layout, and on run 34's all 32,646 among 37,448.
+On run 35's layout all 56,826 shapes of the rebuild were found among the
+64,582 of the final layout, and on run 36's all 32,646 among 37,448.
 ``make ir-map-base-fault`` takes one M8 strap out of a
 copy of the final DEF and passes only if the script refuses it.
 
@@ -156,27 +158,32 @@ At 1.25 times the composed virus (``make release14-ir-map-final`` and
 Level, grid  VDD worst  VSS worst  Tiles over At the window's
                                    2.7%       power, VDD and VSS
 ============ ========== ========== ========== ====================
-1.4, base    2.743%     2.071%     1          2.003%, 1.513%
-1.4, final   1.714%     1.366%     0          1.252%, 0.997%
-2s, base     2.386%     1.786%     0          1.864%, 1.395%
-2s, final    1.471%     1.147%     0          1.150%, 0.896%
+1.4, base    3.043%     2.214%     2          2.221%, 1.616%
+1.4, final   1.529%     1.401%     0          1.116%, 1.023%
+2s, base     1.643%     1.857%     0          1.282%, 1.449%
+2s, final    1.043%     1.217%     0          0.814%, 0.949%
 ============ ========== ========== ========== ====================
 
 Both levels meet 3% on both rails on the final grid. Release 1.4's final
-grid leaves 1.29 points of margin on VDD and 1.63 on VSS, and the
-derivative's 1.53 and 1.85. At the window's power the limit is 2.4 r,
+grid leaves 1.47 points of margin on VDD and 1.60 on VSS, and the
+derivative's 1.96 and 1.78. At the window's power the limit is 2.4 r,
 2.19% for release 1.4 and 2.34% for the derivative. Release 1.4's worst
-final point is a flop of slice 1 at (15.0, 15.4) um on VDD, and on VSS a
-filler cell beside slice 3's register files at (219.5, 32.4) um. The
-derivative's are a clock buffer of slice 0 at (16.3, 25.6) um on VDD and
+final point is a filler cell beside slice 2's register files at (115.2,
+23.5) um on VDD, and on VSS a filler cell beside slice 1's entry table at
+(16.0, 32.4) um. The derivative's are a clock buffer of slice 1 at (145.0,
+26.7) um on VDD and
 the clock tap of slice 0's entry table at (16.1, 32.4) um on VSS.
 
 Hot spots
 ---------
 
-Release 1.4's base grid has one tile over 2.7%, on VDD, and the local
-fixes clear it. ``make release14-ir-hot-spots`` lists every tile
+Release 1.4's base grid has two tiles over 2.7%, both on VDD, and the
+local fixes clear both. ``make release14-ir-hot-spots`` lists every tile
 over 2.7% before or after the fixes (``build/r14/power/ir_hot_spots.csv``).
+One tile reads 3.05% on the base grid, above 3%, so ``make
+release14-ir-map-base`` fails on it and the hot-spot target stops behind
+that map. Both stand in ``signoff/pending``, and the table below was
+written by the same map script from run 35's two maps, outside make.
 Power is that of the tile's instances at 1.25 times the virus, and drops
 are in percent of 0.7 V. Clock counts the clock tree's buffers, the
 register files' clock taps and the clock gates. A tile is named by its
@@ -187,31 +194,35 @@ the die's edge (115.56 um).
 Tile (um)  Unit   Nearest macro        Macro  Clock  Logic  VDD     VDD    VSS     VSS    Fix in the tile
                                        mW     mW     mW     before  after  before  after
 ========== ====== ==================== ====== ====== ====== ======= ====== ======= ====== ========================
-(90, 110)  slice0 slice 0 entry table  0.330  0.038  0.013  2.748   1.234  1.729   0.944  VDD mesh (1, 1) to (115,
-                                                                                          115), VSS mesh (65, 81)
-                                                                                          to (115, 115), 2 tap
+(10, 30)   slice1 slice 1 entry table  0.045  0.117  0.243  2.808   1.270  1.767   1.401  VDD mesh (1, 1) to (115,
+                                                                                          115), VSS mesh (14, 1) to
+                                                                                          (46, 55), 2 tap straps
+(110, 30)  slice2 slice 2 bucket table 0.121  0.151  0.209  3.048   1.255  2.210   0.712  VDD mesh (1, 1) to (115,
+                                                                                          115), VSS mesh (116, 1)
+                                                                                          to (150, 55), 2 tap
                                                                                           straps
 ========== ====== ==================== ====== ====== ====== ======= ====== ======= ====== ========================
 
-The tile is slice 0's entry table against the notch, the register file
-farthest from a VDD pad in the north arm (about 70 um from the pads at
-(23, 97) and (73, 47) um). The VDD mesh over the west half takes it to
-1.23%.
+The first tile is slice 1's entry table in the southwest corner, about
+60 um from the VDD pads at (73, 47) and (23, 97) um. The second is slice
+2's bucket table, about 45 um from the pad at (73, 47) um, with one of
+slice 2's upper clock buffers in it. The VDD mesh over the west half takes
+them to 1.27% and 1.26%.
 
 The derivative's base grid has no tile over 2.7%, so ``make
 two-slice-ir-hot-spots`` lists its three worst tiles of each rail before
-the fixes, and their drop after them:
+the fixes, and their drop after them. The tile at (10, 30) um is among the
+three worst of both rails, so the table has five rows.
 
 ========== ==================== ======= ====== ======= ====== ==============================================
 Tile (um)  Nearest macro        VDD     VDD    VSS     VSS    Fix in the tile
                                 before  after  before  after
 ========== ==================== ======= ====== ======= ====== ==============================================
-(10, 30)   slice 0 entry table  2.382   0.704  1.409   1.147  VDD mesh (1, 1) to (75, 77), 2 tap straps
-(10, 20)   slice 0 entry table  1.898   1.470  0.741   0.740  VDD mesh (1, 1) to (75, 77), 2 tap straps
-(10, 10)   slice 0 entry table  1.293   0.937  0.448   0.448  VDD mesh (1, 1) to (75, 77)
-(150, 30)  slice 1 entry table  1.130   0.623  1.782   0.788  VSS mesh (110, 1) to (174, 34), 2 tap straps
-(150, 20)  slice 1 entry table  0.903   0.663  1.734   0.861  VSS mesh (110, 1) to (174, 34), 2 tap straps
-(160, 30)  slice 1 bucket table 0.990   0.565  1.650   0.825  VSS mesh (110, 1) to (174, 34), 2 tap straps
+(10, 30)   slice 0 entry table  1.637   0.692  1.470   1.217  VDD mesh (1, 1) to (75, 77), 2 tap straps
+(10, 20)   slice 0 entry table  1.360   0.860  0.776   0.768  VDD mesh (1, 1) to (75, 77), 2 tap straps
+(10, 0)    slice 0 entry table  1.358   1.025  0.627   0.627  VDD mesh (1, 1) to (75, 77)
+(150, 30)  slice 1 entry table  1.223   0.583  1.853   0.749  VSS mesh (110, 1) to (174, 34), 2 tap straps
+(160, 30)  slice 1 bucket table 1.081   0.544  1.679   0.820  VSS mesh (110, 1) to (174, 34), 2 tap straps
 ========== ==================== ======= ====== ======= ====== ==============================================
 
 Power virus
@@ -225,26 +236,26 @@ update window, with the dynamic power of the slices, the crossbar and, at
 1 GHz, since the 800 MHz link feeds 0.8 of the slices' rate), plus the
 merge and stream power of a report window. At two slices the link outruns
 the slices, so nothing is scaled. Each register file counts 2.0 mW (2.22
-mW at 1 GHz). From ``make release14-power-virus`` (run 33):
+mW at 1 GHz). From ``make release14-power-virus`` (run 35):
 
 =================== ======= ========== =========
 Group               Cells   Window mW  Virus mW
 =================== ======= ========== =========
-slices              34,638  11.861     14.824
-crossbar            136     0.074      0.092
-ingress             8,860   1.509      1.886
-merge and stream    1,506   0.007      0.620
+slices              34,615  12.056     15.068
+crossbar            122     0.078      0.098
+ingress             8,907   1.564      1.955
+merge and stream    1,484   0.008      0.609
 register files      12      26.640     26.640
-rest                65,831  1.509      1.509
-total                       41.600     45.571
+rest                66,329  1.570      1.570
+total                       41.916     45.939
 =================== ======= ========== =========
 
-The ratio r of the window's power to the virus power is 0.9129. Static
+The ratio r of the window's power to the virus power is 0.9124. Static
 drop is linear in current, so 3% at 1.25 times the virus is 2.4 r =
-2.191% at the window's power. Release 1.4's locked limit for the
+2.190% at the window's power. Release 1.4's locked limit for the
 sign-off command's check is 2.18%, set from release 1.2's r of 0.9117.
-Run 33 measured 0.9129, so the lock stands. The derivative's window is 20.18 mW and its virus 20.66 mW,
-so r = 0.977 and 2.4 r = 2.34%, against its locked 2.28%.
+Run 35 measured 0.9124, so the lock stands. The derivative's window is 20.09 mW and its virus 20.60 mW,
+so r = 0.975 and 2.4 r = 2.34%, against its locked 2.28%.
 
 What the figures rest on
 ------------------------
@@ -275,22 +286,22 @@ estimates.
 ============ ========== ========================== ========================== ======
 Level        Power      VDD                        VSS                        Limit
 ============ ========== ========================== ========================== ======
-release 1.4  108.16 mW  **2.99%** (20.9 mV) at a   **2.21%** (15.5 mV) at a   2.18%
-                        flop of slice 1, (15.0,    flop of slice 3, (196.8,
-                        15.4) um                   8.6) um
-derivative   50.34 mW   1.97% (13.8 mV) at a clock 1.82% (12.8 mV) at slice   2.28%
-                        buffer of slice 0, (16.3,  1's bucket table, (170.2,
-                        25.7) um                   17.1) um
+release 1.4  108.44 mW  **2.94%** (20.6 mV) at     2.16% (15.1 mV) at a       2.18%
+                        slice 3's bucket table,    clock buffer of slice 3,
+                        (226.4, 17.5) um           (197.6, 14.6) um
+derivative   50.25 mW   1.71% (11.9 mV) at a clock 1.93% (13.5 mV) at a clock 2.28%
+                        buffer of slice 0, (15.9,  buffer of slice 1, (159.0,
+                        5.7) um                    27.5) um
 ============ ========== ========================== ========================== ======
 
-Release 1.4 misses the limit on both rails. Its twelve register files
-count 93.2 mW of the 108.16 mW. On VDD the southwest corner, where slice
-1's row and its clock buffers sit, is 66 um from the nearest of VDD's three
-pads. On VSS the southeast corner under slice 3's register files is 46 um
-from the pad at (223, 47) um, and the project's map, which counts each
-register file at 2.22 mW, finds no tile there near 2.7%, so the hot-spot
-rule draws no local mesh over it. Both misses stand in ``signoff/pending``
-with their figures and causes, and the level is not signed off. Run 30's
+Release 1.4 misses the limit on VDD and meets it on VSS. Its twelve
+register files count 93.2 mW of the 108.44 mW. On VDD the southeast
+corner, under slice 3's register files, is 61 um from the nearest of VDD's
+three pads, and the southwest corner is 66 um from its nearest. The
+project's map, which counts each register file at 2.22 mW, finds no tile
+in the southeast corner near 2.7%, so the hot-spot rule draws no local
+mesh over it. The miss stands in ``signoff/pending`` with its figure and
+cause, and the level is not signed off. Run 30's
 comparisons on the placed layout put every other array and rail order of
 the full block at the same or a higher worst drop, with the worst point on
 one rail or the other, and the M8 and M9 straps are already as dense as the
@@ -299,13 +310,13 @@ kit's rules allow. The derivative meets 2.28% on both rails.
 Timing on the final grid
 ------------------------
 
-On the final grid, run 33 met setup with a worst slack of +44.7 ps at SS
-(``core_clk``, functional mode) and hold with +9.9 ps at FF, and run 34
-+49.3 ps and +10.4 ps, in the sign-off command's timing with extracted
+On the final grid, run 35 met setup with a worst slack of +35.1 ps at SS
+(``core_clk``, functional mode) and hold with +10.9 ps at FF, and run 36
++66.6 ps and +10.1 ps, in the sign-off command's timing with extracted
 parasitics. In release 1.4's crossbar band under the inside corner the
 local meshes take 24.1% of the M6 tracks and 23.7% of the M7 tracks, the
 band's global route has no overflow, and the worst crossbar path into a
-slice has +184.0 ps of setup slack (``make release14-crossbar-report``).
+slice has +199.8 ps of setup slack (``make release14-crossbar-report``).
 
 Commands
 --------

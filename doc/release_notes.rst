@@ -9,45 +9,52 @@ synthesis. Its function is release 1.3's with the memory BIST's run made
 one span of cycles for the whole block. ``BIST_CTRL`` and ``STATUS`` read
 busy from the packet after an accepted start until ``done`` reads 1, and
 in every one of those cycles a start is rejected, a record is a freeze drop
-and an epoch end is ignored. Release 1.3 read 0x0, neither busy nor done,
-in the cycle after a run's last check, took a start, a record or an epoch
-end there as if the run were over, and took an epoch end in the cycle of
-the start pulse. The supply pads of both rails now lie on one array at the
-statement of work's 50 um bump pitch, seven pads in all, where releases
-1.0 to 1.3 had two arrays on top of each other with a VDD pad 35.4 um from
-its nearest VSS pad. The outline, pins, pin order, clocks and port budgets
-are release 1.3's. The cells, clock tree, routing, scan chains and bump
-pads are new, and so is every IR figure. The integration notes give what
-the top level sees.
+and an epoch end is ignored. A start is also rejected in a cycle in which
+the block takes an epoch end, so a report and a run never begin together.
+Release 1.3 read 0x0, neither busy nor done, in the cycle after a run's
+last check, took a start, a record or an epoch end there as if the run were
+over, and took an epoch end in the cycle of the start pulse. The supply
+pads of both rails now lie on one array at the statement of work's 50 um
+bump pitch, seven pads in all, where releases 1.0 to 1.3 had two arrays on
+top of each other with a VDD pad 35.4 um from its nearest VSS pad. The
+outline, pins, pin order, clocks and port budgets are release 1.3's. The
+cells, clock tree, routing, scan chains and bump pads are new, and so is
+every IR figure. The integration notes give what the top level sees.
 
 The RTL change is ``release14/rtl.patch``, applied after ``eco/eco1.patch``
-and ``eco/eco2.patch``, and the bench's ``bist_end`` and ``bist_edges``
-tests are in ``release14/bench.patch``. ``make release14`` builds the
-layout in ``build/r14``, and ``make views`` writes its views.
+and ``eco/eco2.patch``, and the bench's ``bist_end``, ``bist_edges`` and
+``bist_timer_end`` tests are in ``release14/bench.patch``. ``make
+release14`` builds the layout in ``build/r14``, and ``make views`` writes
+its views.
 
-Main figures, from run 33 (``make signoff`` on a clean checkout of
-``d6f2b57``): setup +44.7 ps at SS and hold +9.9 ps at FF in ``func``;
-48,282 placed cells, 1.31% SLVT; no router or DRC violation; IR drop 1.71%
-and 1.37% at 1.25 times the virus (project map, one hot tile on the base
+Main figures, from run 35 (``make signoff`` on a clean checkout of
+``cc4c4c3``): setup +35.1 ps at SS and hold +10.9 ps at FF in ``func``;
+48,341 placed cells, 0.89% SLVT; no router or DRC violation; IR drop 1.53%
+and 1.40% at 1.25 times the virus (project map, two hot tiles on the base
 grid cleared by the local fixes) and, in the sign-off command's check,
-2.99% on VDD and 2.21% on VSS, both misses against 2.18%; 26 of 30 mutants
-and 18 of 20 in control logic; coverage 99.2% of lines and 98.4% of
-branches; the timing models within 6.7 ps of flat timing, a miss at
-``core_rst_n`` against 5 ps; the reset sweep passing at 50 phases at SS and
-FF. Release 1.4 is not signed off because of the IR misses, which stand in
-``signoff/pending``.
+2.94% on VDD, a miss against 2.18%, and 2.16% on VSS; 26 of 30 mutants and
+18 of 20 in control logic; coverage 99.2% of lines and 98.4% of branches;
+the timing models within 2.4 ps of flat timing; the reset sweep passing at
+50 phases at SS and FF. Release 1.4 is not signed off because of the VDD
+miss, which stands in ``signoff/pending``. The base grid alone reads 3.05%
+on VDD in one of the two hot tiles, so the project's base map check fails
+too (listed).
 
-The two-slice derivative ``hpt_top_2s`` takes the same two changes on its
-own layout (run 34): ``SIGNOFF PASS hpt_top_2s: 28 passed``, with setup
-+49.3 ps at SS, hold +10.4 ps at FF, and IR drop 1.97% and 1.82% in the
-sign-off command's check against 2.28%. Its own checks passed but the scan
-exit test's listed miss, which holds at release 1.4 as well.
+The two-slice derivative ``hpt_top_2s`` takes the same changes on its own
+layout (run 36), with setup +66.6 ps at SS, hold +10.1 ps at FF, and IR
+drop 1.71% and 1.93% in the sign-off command's check against 2.28%. Every
+check of the command passed but coverage, whose bench compile ran out of
+the command's time beside a CI run and which passed in a run of its own on
+the same build, so no whole run has signed it off. Its own checks passed
+but the scan exit test's listed miss, which holds at release 1.4 as well.
 
 Releases 1.0 to 1.3 below are records. Each carries the bump pitch fault
-and the BIST faults at both ends of a run, and the first layouts of
-release 1.4 and the derivative (runs 31 and 32, commit ``bf34600``) carry
-those BIST faults but the readback. Hand-off goes from release 1.4 and
-the derivative as built now.
+and the BIST faults at both ends of a run. The earlier layouts of release
+1.4 and the derivative are records too: runs 31 and 32 (commit
+``bf34600``) carry those BIST faults but the readback, and runs 33 and 34
+(commit ``90626ea``) accept a BIST start in the cycle in which the timer's
+epoch end is taken. Hand-off goes from release 1.4 and the derivative as
+built now.
 
 Release 1.3
 -----------

@@ -733,10 +733,10 @@ including the outline (die_area_um2 26,708).
 
 With one array the full block has seven pads, three of them VDD, and the
 sign-off command's check, which counts each register file at about 7.8 mW,
-reads 2.99% on VDD in the southwest corner and 2.21% on VSS in the
-southeast corner against the locked 2.18% (run 33). The project's map at
-1.25 times the virus reads 1.71% on VDD and 1.37% on VSS, under 3%. Both
-figures of the command's check are listed misses, and the limit stands.
+reads 2.94% on VDD in the southeast corner against the locked 2.18%, a
+listed miss, and 2.16% on VSS (run 35). The project's map at 1.25 times
+the virus reads 1.53% on VDD and 1.40% on VSS, under 3%, and the limit
+stands.
 
 Two-slice derivative
 --------------------
@@ -922,10 +922,10 @@ workload's sustained update phase already has both slices and the crossbar
 at their full rate, and the ingress pops at the link's full rate. The
 virus is therefore composed without the 9/8 scaling, from the window's
 power plus the merge and stream power of a report window, and each macro
-counts 2.0 mW (12 mW for six). Run 34 measured the window at 20.18 mW and
-the composed virus at 20.66 mW on the final netlist with the sign-off
-parasitics, so r = 0.977, as at the freeze (0.975, run 24). The merge and
-stream add 0.48 mW to the virus, and the slices, crossbar, macros and the
+counts 2.0 mW (12 mW for six). Run 36 measured the window at 20.09 mW and
+the composed virus at 20.60 mW on the final netlist with the sign-off
+parasitics, so r = 0.975, as at the freeze (0.975, run 24). The merge and
+stream add 0.51 mW to the virus, and the slices, crossbar, macros and the
 rest are the same in both. The IR limit at the window's power follows as
 3 / 1.25 x r = 2.34%. The locked limit of 2.28%, taken from release 1.0's
 r, is the tighter of the two and stays in force.
@@ -933,18 +933,18 @@ r, is the tighter of the two and stays in force.
 ============================ ========== =========
 Group                        Window mW  Virus mW
 ============================ ========== =========
-slices (17,795 cells)        5.784      5.784
-crossbar (146 cells)         0.059      0.059
-merge and stream (990)       0.009      0.492
+slices (17,406 cells)        5.692      5.692
+crossbar (90 cells)          0.053      0.053
+merge and stream (1,062)     0.009      0.522
 macros (6)                   12.000     12.000
-rest                         2.330      2.330
-total                        20.181     20.664
+rest                         2.333      2.333
+total                        20.086     20.599
 ============================ ========== =========
 
-In run 34 the sign-off ``ir`` check reads 1.97% on VDD and 1.82% on VSS
-against 2.28%, at its own power of 50.34 mW, in which the six macros count
-42.2 mW. The project's map at 1.25 times the composed virus reads 1.47% on
-VDD and 1.15% on VSS, and 2.39% and 1.79% on the base grid alone, with no
+In run 36 the sign-off ``ir`` check reads 1.71% on VDD and 1.93% on VSS
+against 2.28%, at its own power of 50.25 mW, in which the six macros count
+42.2 mW. The project's map at 1.25 times the composed virus reads 1.04% on
+VDD and 1.22% on VSS, and 1.64% and 1.86% on the base grid alone, with no
 tile over the 2.7% hot-spot threshold on either. The hot-spot rule adds a
 VDD mesh from (0.5, 0.6) to (75.0, 77.0) um, over slice 0's row toward the
 VDD pads at (66.5, 19) and (16.5, 69) um, and a VSS mesh from (109.8, 0.6) to (174.4, 34.2)
@@ -954,16 +954,15 @@ Build and check time
 ~~~~~~~~~~~~~~~~~~~~
 
 Each level's flow took about four minutes from synthesis to the final
-database at 8 threads (runs 33 and 34). CI runs, for both levels side by side, the
+database at 8 threads (runs 35 and 36). CI runs, for both levels side by side, the
 lock, design and bench checks, coverage and mutants in a second sign-off
 run, the flow through placement with the placed checks, the early sign-off
 run and the equivalence proof of the placed netlist. Each level's bench
-build is one long compile of half an hour or more, so CI took 2,930 s on a
-clean clone of ``d6f2b57`` beside runs 33 and 34, over its aim of 20
-minutes. ``make signoff`` builds and signs
-off release 1.4 and the derivative side by side, which took 2 hours 50
-minutes on a clean checkout in runs 33 and 34, with CI beside it for 49
-minutes of that time.
+build is one long compile of half an hour or more, so CI took 3,587 s
+on a clean clone of ``cc4c4c3``, over its aim of 20 minutes. ``make signoff`` builds and signs off release
+1.4 and the derivative side by side, which took 3 hours 34 minutes on a
+clean checkout in runs 35 and 36, with two CI runs beside it for about an
+hour each.
 
 RTL freeze
 ~~~~~~~~~~

@@ -11,8 +11,9 @@ for the ECO level ``hpt_top_eco1``, those of run 15 for the grade
 ``hpt_top_1g``, those of run 17 for ECO 2, ``hpt_top_1g_eco2``, and
 those of run 24 for the two-slice derivative ``hpt_top_2s``. Runs 31 and
 32 wrote the rows of ``hpt_top_1g_eco2`` (now release 1.4) and
-``hpt_top_2s`` again for the new layouts, and runs 33 and 34 once more for
-the layouts with the BIST mend.
+``hpt_top_2s`` again for the new layouts, runs 33 and 34 once more for
+the layouts with the BIST mend, and runs 35 and 36 for the layouts that
+reject a BIST start in the cycle of an epoch end.
 
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC   Cell area  Record
@@ -51,6 +52,8 @@ Run  Commit       Stage reached      WNS        TNS   Hold       Overflow    DRC
 32   ``a155a33``  whole sign-off ¹²  +67.1 ps   0     +9.6 ps    15 edges ¹  0     4,529 um2  ``run30_bump_array.rst``
 33   ``d6f2b57``  whole sign-off ¹³  +44.7 ps   0     +9.9 ps    36 edges ¹  0     7,519 um2  ``run33_bist_run.rst``
 34   ``d6f2b57``  whole sign-off ¹⁴  +49.3 ps   0     +10.4 ps   18 edges ¹  0     4,566 um2  ``run33_bist_run.rst``
+35   ``cc4c4c3``  whole sign-off ¹⁵  +35.1 ps   0     +10.9 ps   25 edges ¹  0     7,525 um2  ``run35_bist_timer_end.rst``
+36   ``cc4c4c3``  whole sign-off ¹⁶  +66.6 ps   0     +10.1 ps   18 edges ¹  0     4,499 um2  ``run35_bist_timer_end.rst``
 ==== ============ ================== ========== ===== ========== =========== ===== ========== ==============================
 
 ¹ Over capacity only after the platform's 25% derating, each with free
@@ -138,3 +141,12 @@ VSS 2.21% (a row added after the run), against 2.18%.
 ¹⁴ The derivative's layout from the same ``make signoff``, ``SIGNOFF PASS
 hpt_top_2s: 28 passed``. Its timed gate-level checks passed after the run
 with the lead of ``8b7b21a``.
+¹⁵ Release 1.4 with a BIST start rejected in the cycle of an epoch end,
+from ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+``cc4c4c3``. ``SIGNOFF FAIL`` on the ``ir`` check alone, VDD 2.94% (a
+pending row) against 2.18%, and the VSS row, which nothing failed under
+any more (2.16%) and which was removed after the run.
+¹⁶ The derivative's layout from the same ``make signoff``, ``SIGNOFF
+FAIL`` on ``coverage`` alone, whose bench compile ran out of the
+command's time beside a CI run. The check passed in a run of its own on
+the same build.

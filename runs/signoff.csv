@@ -52,19 +52,19 @@ hpt_top_1g_eco2,bench_records_per_kcycle_16,800
 hpt_top_1g_eco2,bench_records_per_kcycle_64,800
 hpt_top_1g_eco2,bench_update_end_ns,4209
 hpt_top_1g_eco2,bench_update_start_ns,2188
-hpt_top_1g_eco2,cell_area_um2,7518.8
+hpt_top_1g_eco2,cell_area_um2,7524.69
 hpt_top_1g_eco2,core_area_um2,26335
 hpt_top_1g_eco2,die_area_um2,26708.2
 hpt_top_1g_eco2,excepted_endpoints,425
 hpt_top_1g_eco2,exceptions,16
-hpt_top_1g_eco2,hold_slack_ns,0.00988
+hpt_top_1g_eco2,hold_slack_ns,0.010875
 hpt_top_1g_eco2,max_delays_ns,1.2
 hpt_top_1g_eco2,period_ns,1
-hpt_top_1g_eco2,power_mw,108.16
-hpt_top_1g_eco2,setup_slack_ns,0.044743
-hpt_top_1g_eco2,synth_cells,43789
+hpt_top_1g_eco2,power_mw,108.443
+hpt_top_1g_eco2,setup_slack_ns,0.035097
+hpt_top_1g_eco2,synth_cells,43962
 hpt_top_1g_eco2,timed_endpoints,43597
-hpt_top_1g_eco2,wire_length_um,340632
+hpt_top_1g_eco2,wire_length_um,331473
 hpt_top_2s,bench_capacity_per_kcycle,500
 hpt_top_2s,bench_cycles,11078
 hpt_top_2s,bench_freeze_cycles_16,70
@@ -76,19 +76,19 @@ hpt_top_2s,bench_records_per_kcycle_16,499
 hpt_top_2s,bench_records_per_kcycle_64,499
 hpt_top_2s,bench_update_end_ns,4716
 hpt_top_2s,bench_update_start_ns,2448
-hpt_top_2s,cell_area_um2,4566.4
+hpt_top_2s,cell_area_um2,4499.45
 hpt_top_2s,core_area_um2,15023.2
 hpt_top_2s,die_area_um2,15305.5
 hpt_top_2s,excepted_endpoints,425
 hpt_top_2s,exceptions,16
-hpt_top_2s,hold_slack_ns,0.01043
+hpt_top_2s,hold_slack_ns,0.010098
 hpt_top_2s,max_delays_ns,2.241
 hpt_top_2s,period_ns,1.111
-hpt_top_2s,power_mw,50.3446
-hpt_top_2s,setup_slack_ns,0.049289
-hpt_top_2s,synth_cells,25828
+hpt_top_2s,power_mw,50.2513
+hpt_top_2s,setup_slack_ns,0.066623
+hpt_top_2s,synth_cells,25771
 hpt_top_2s,timed_endpoints,26633
-hpt_top_2s,wire_length_um,191048
+hpt_top_2s,wire_length_um,191727
 hpt_top_eco1,bench_capacity_per_kcycle,1000
 hpt_top_eco1,bench_cycles,10987
 hpt_top_eco1,bench_freeze_cycles_16,53
